@@ -427,6 +427,30 @@ the synthesized area at 46%, made the core 108.86 x 108.0 um (45.9%), and all
 four copies are placed R0. The top keeps its 200 x 500 um die, and the
 partitions' east edges stay at the die's east edge less the pin margin.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed at RTL freeze (commit 002dca5) and held as a goal on
+``die_area_um2`` at each level. It follows from the starting utilization and
+the frozen netlist as the floorplan stage computes it:
+
+==========  ===========================================================  ============  ==========
+level       derivation                                                   outline (um)  area (um2)
+==========  ===========================================================  ============  ==========
+partition   (2,580 um2 cells + 2,809 um2 banks) / 0.46 = 11,715 um2 of   113.18 x      12,712
+            core; 108.0 um core height, so 108.48 um wide, rounded up to  112.32
+            108.86 um (0.432 um steps); plus a 2.16 um margin each side
+top         four partitions (112.32 um) and three 8 um channels = 473 um  200 x 500     100,000
+            high, 50 um column + 8 um channel + 113 um partition + 17 um
+            pin margin = 188 um wide, both rounded up to the 50 um bump
+            grid
+==========  ===========================================================  ============  ==========
+
+The goals are at most 12,800 um2 for the partition and 100,000 um2 for the
+top. The partition's core then runs at 45.9% of synthesized area, and the top
+at the 60% that its floorplan check holds (four partitions and the SRAMs make
+up most of it).
+
 Lane 0 fills the north half and lane 1 the south half, mirrored about the
 centreline. Each bank row is two facing pairs, one for each y parity. A pair
 is a bank at MY, a 10 um channel and a bank at R0, so both pin edges face the
