@@ -3,6 +3,8 @@
 include flow/flow.mk
 include scripts/scripts.mk
 include scripts/power.mk
+include scripts/handoff.mk
+include scripts/tables.mk
 
 SIGNOFF_CORES := 4
 PYTHON_EXE ?= /opt/eda/bin/python3

@@ -1,0 +1,1 @@
+# Hand-off: views, merged layout and manifest from one make signoff run

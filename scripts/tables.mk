@@ -1,0 +1,1 @@
+# Hand-off figures: IR, power and timing tables and pictures for the documents
