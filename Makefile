@@ -19,6 +19,8 @@ help:
 	@echo "make signoff         both levels to GDS, sign-off at each level and the project's scripts"
 	@echo "make reset-x | reset-x-bad    four-state reset simulation of the RTL, and its bad case"
 	@echo "make scan-shift | scan-shift-place | scan-shift-bad   scan shift through every chain"
+	@echo "make handoff         merged top GDS, views of both levels and manifest in build/handoff (HANDOFF_RUN=name)"
+	@echo "make handoff-bad     the hand-off check on an empty Liberty and a GDS short of one SRAM (must fail)"
 
 # Reference model and function sign-off
 test: model-test function
