@@ -36,9 +36,23 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set outside_axi [at_mean_arrival axi_clk]
 
+# Partition registers' share of the mean. Where the partitions are blocks,
+# their 13,480 registers are missing from the mean that the budgets count
+# from. On run r09's routed trees that mean was 3.1 ps later at FF and 19.4 ps
+# later at SS than the mean over every register, which flat timing uses, so
+# the minimum input delays on clk are lowered by 5 and 20 ps there. The flow
+# repairs hold with both corners loaded and takes the FF figure.
+if {[get_property [get_cells u_chain0] is_hierarchical]} {
+  set partition_offset 0
+} elseif {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne "fast"} {
+  set partition_offset 20
+} else {
+  set partition_offset 5
+}
+
 # Samples
 set_input_delay {*}$outside -max 360 [get_ports dfe_*]
-set_input_delay {*}$outside -min 0 [get_ports dfe_*]
+set_input_delay {*}$outside -min [expr {-$partition_offset}] [get_ports dfe_*]
 
 # Codes
 set_output_delay {*}$outside -max 490 [get_ports pa_*]
@@ -64,6 +78,6 @@ set_false_path -hold -from [get_ports axi_rst_n]
 
 # Scan ports carry nothing in functional mode, but keep a half-cycle budget
 set_input_delay {*}$outside -max 444.4 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min [expr {-$partition_offset}] [get_ports scan_in*]
 set_output_delay {*}$outside -max 444.4 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -56,7 +56,8 @@ build/$(2)/2_floorplan.odb: build/$(2)/stamps/floorplan.sha
 	$$(call openroad_stage,$(2),floorplan)
 
 build/$(2)/stamps/place.sha: build/$(2)/2_floorplan.odb FORCE
-	$$(call stamp,$$@,flow/stages/place.tcl $$($(2)_setup) constraints/$(2).func.sdc build/$(2)/2_floorplan.odb)
+	$$(call stamp,$$@,flow/stages/place.tcl $(wildcard flow/$(2)/place.tcl) $$($(2)_setup) constraints/$(2).func.sdc \
+	  build/$(2)/2_floorplan.odb)
 
 build/$(2)/3_place.odb: build/$(2)/stamps/place.sha
 	$$(call openroad_stage,$(2),place)

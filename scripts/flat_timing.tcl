@@ -30,17 +30,25 @@ read_verilog [input_file FLAT_TOP_NETLIST]
 read_verilog [input_file FLAT_CHAIN_NETLIST]
 link_design dpam_top
 
-# The SDC propagates the clocks once the tree is built
+proc read_parasitics {} {
+  read_spef [input_file FLAT_TOP_SPEF]
+  set chain_spef [input_file FLAT_CHAIN_SPEF]
+  foreach copy {u_chain0 u_chain1 u_chain2 u_chain3} {
+    read_spef -path $copy $chain_spef
+  }
+}
+
+# Parasitics go first, as in sign-off, because the port budgets take their
+# reference register from the annotated clock arrivals. With the SDC first,
+# the layout of run r09 was measured from a register 38 ps ahead of the mean
+# at FF. The SPEF is read again after the SDC, whose port loads are otherwise
+# timed wrongly.
+read_parasitics
 if {![info exists ::env(FLAT_IDEAL_CLOCKS)] || $::env(FLAT_IDEAL_CLOCKS) ne "1"} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/dpam_top.$mode.sdc
-
-read_spef [input_file FLAT_TOP_SPEF]
-set chain_spef [input_file FLAT_CHAIN_SPEF]
-foreach copy {u_chain0 u_chain1 u_chain2 u_chain3} {
-  read_spef -path $copy $chain_spef
-}
+read_parasitics
 
 # Parasitics must reach all but a few drivers
 sta::redirect_string_begin

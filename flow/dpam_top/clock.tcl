@@ -8,7 +8,9 @@ set clock_tree_args {
   -dont_use_dummy_load
 }
 set setup_margin 10
-set hold_margin 20
+# Run r09's route stage met hold with 20 ps on global-route wires and missed
+# by 4.1 ps on the extracted ones (scan inputs of the register file)
+set hold_margin 30
 
 # Loader and capture gates in LVT and stronger than the wrapper's ICGx1
 set gate_sizes {
@@ -50,6 +52,13 @@ proc clock_after_tree {} {
   }
   clock_delay_pins $root $target BUFx4_ASAP7_75t_L $axi_registers 30
   clock_report build/dpam_top/reports/cts_tree.rpt
+}
+
+# Register clock pins within 45 ps on global-route wires, against the
+# sign-off limit of 60 ps at TT. Leaves that detour, such as the capture
+# block's (99.6 ps in run r09), are split by location before detailed routing.
+proc clock_after_global_route {} {
+  return [clock_repair_slew 45e-12 BUFx12f_ASAP7_75t_L 10]
 }
 
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net

@@ -145,6 +145,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # whose rails reach no other strap. Offsets give a strap's centre.
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.2 -pitch 5.4 -offset 0.24
 
+# One more M7 pair over the partitions' centre line. Sign-off's IR solver
+# feeds each partition's whole current into its M6 pins at that line, and the
+# M6 pin between it and the nearest regular strap (1.9 um) held 14 of the
+# 17.7 mV that run r08 read. The pair straddles the line, 0.244 um either side.
+set chain_centre [expr {$chain_x + $chain_width / 2}]
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.2 -pitch [expr {$die_width - 2 * $core_margin}] \
+  -offset [expr {$chain_centre - 0.244 - $core_margin}]
+
 # M8 and M9 carry no signals, so both are a mesh of 2 um straps (the
 # layers' maximum width) with VDD and VSS 3.125 um apart. Eight pairs fit in
 # the 50 um bump pitch, and one pair is centred on every bump row and column,
@@ -159,7 +167,9 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# Stacked vias at the default cut pitch stand 34 nm apart on V6, where the
+# rules want 45 nm (V6.S.1-2-3 in run r09)
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -19,7 +19,11 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 scan_stitch $scan_chains $sync_first_stage build/$design/reports/scan_chains.txt
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout, then legal sites
+# The level's own repeaters for long buses, then slew, capacitance and
+# fanout, then legal sites
+if {[file exists flow/$design/place.tcl]} {
+  source flow/$design/place.tcl
+}
 repair_design
 detailed_placement
 estimate_parasitics -placement
