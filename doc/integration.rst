@@ -5,103 +5,190 @@ Bangassou-DPAM integration notes
 ``dpam_chain`` partitions inside. It maps the samples of the four transmit
 chains to PA codes at 1.125 GHz and is configured over AXI4-Lite. Its ports
 and registers are specified in *Bangassou-DPAM interface*, and its design in
-*Bangassou-DPAM design plan*.
+*Bangassou-DPAM design plan*. Samples enter on the west edge and codes leave
+on the east edge, each chain in its own row with chain 0 to the north. The
+AXI, clock, reset and top scan pins sit on the west edge at mid height.
+Positions below count from the south-west corner.
+
+The block is not signed off yet. The figures below that come from a run name
+it, and the hand-off views are those of run r08.
+
+Ports
+-----
+
+Every signal pin is on M4 at the die edge (0.192 x 0.024 um), and the block
+routes signals up to M7. Budgets are the time left outside the block, as
+maximum input or output delays against the clock named. Every minimum delay
+is 0 ps, so hold is checked with no delay outside. The block's own sign-off
+sees the partitions as blocks and lowers the minimum on the sample and scan
+inputs by 5 ps at FF and 20 ps at SS to stand for the partitions' registers,
+as *Partition timing budgets* explains. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output sees 10 fF.
+
+==========================================  ===  =====  ===========  ===========================  ======================
+ports                                       dir  edge   clock        functional budget            shift budget
+==========================================  ===  =====  ===========  ===========================  ======================
+``clk``                                     in   west   clock        888.8 ps period              10 ns (``scan_clk``)
+``axi_clk``                                 in   west   clock        1777.6 ps period             10 ns (``scan_clk``)
+``rst_n``                                   in   west   ``clk``      888.8 ps to its              888.8 ps
+                                                                     synchronizer, no hold check
+``axi_rst_n``                               in   west   ``axi_clk``  1777.6 ps to its             888.8 ps
+                                                                     synchronizer, no hold check
+``dfe_valid[3:0]``, ``dfe_sample[191:0]``   in   west   ``clk``      360 ps input                 5000 ps input
+``pa_valid[3:0]``, ``pa_code[1167:0]``      out  east   ``clk``      490 ps output                5000 ps output
+``s_axi_*`` inputs                          in   west   ``axi_clk``  800 ps input                 5000 ps input
+``s_axi_*`` outputs                         out  west   ``axi_clk``  800 ps output                5000 ps output
+``irq``                                     out  west   ``axi_clk``  800 ps output                5000 ps output
+``scan_en``                                 in   west   static       held at 0                    held at 1
+``scan_in[17:0]``                           in   west   ``clk``      444.4 ps input, no data      4000 ps input
+``scan_out[17:0]``                          out  west   ``clk``      444.4 ps output, no data     4000 ps output
+==========================================  ===  =====  ===========  ===========================  ======================
+
+The sample, code and AXI budgets are the specification's. The ``irq`` budget
+follows the register port, and the scan budgets leave the tester most of the
+10 ns shift cycle. The AXI4-Lite port has no AWPROT or ARPROT inputs, serves
+one transaction at a time and ignores ``s_axi_awaddr[1:0]`` and
+``s_axi_araddr[1:0]``, since every access is a word access.
+
+A budget counts from the mean clock arrival at the block's registers on port
+paths, not from the clock port. In run r08 that arrival was 432 ps after the
+``clk`` port at SS, 325 ps at TT and 266 ps at FF, and 474, 350 and 276 ps
+after the ``axi_clk`` port. The SoC should therefore balance the flops that
+talk to the block against those arrivals. For example, at SS a sample
+launched by a SoC flop that is clocked with the block's registers must reach
+the ``dfe_`` pins within 360 ps of that clock edge.
+
+Note that flat timing of run r08, which times the top with the partitions'
+own netlists, misses hold in functional mode by up to 20.0 ps at FF (13.2 ps
+at SS) from ``dfe_sample`` into chain 0's input rank and the capture tap.
+Sign-off times the partitions by their Liberty views and passes these paths.
+This is open, so hold at the ``dfe_`` pins is not yet covered by a passing
+check.
+
+The pins lie in these bands (run r08's abstract, y from the south edge):
+
+==============================================================  =====  ================  ============================
+pins, from north to south                                       edge   y (um)            order
+==============================================================  =====  ================  ============================
+``dfe_sample[47:0]``, ``dfe_valid[0]``, ``scan_in[3:0]``,       west   484.2 to 375.9    bit 0 of each bus first
+``scan_out[3:0]``
+``dfe_sample[95:48]``, ``dfe_valid[1]``, ``scan_in[7:4]``,      west   364.0 to 272.0    as chain 0
+``scan_out[7:4]``
+``s_axi_*``                                                     west   270.0 to 252.0    by name, ``s_axi_araddr[0]``
+                                                                                         first
+``axi_rst_n``, ``axi_clk``, ``clk``, ``rst_n``                  west   251.0 to 249.0
+``irq``, ``scan_en``, ``scan_in[16]``, ``scan_in[17]``,         west   248.0 to 244.0
+``scan_out[16]``, ``scan_out[17]``
+``dfe_sample[143:96]``, ``dfe_valid[2]``, ``scan_in[11:8]``,    west   242.0 to 135.3    as chain 0
+``scan_out[11:8]``
+``dfe_sample[191:144]``, ``dfe_valid[3]``, ``scan_in[15:12]``,  west   123.3 to 14.9     as chain 0
+``scan_out[15:12]``
+``pa_code[291:0]``                                              east   483.2 to 376.9    bit 0 first
+``pa_code[583:292]``                                            east   362.9 to 256.6    bit 292 first
+``pa_code[875:584]``                                            east   242.6 to 136.3    bit 584 first
+``pa_code[1167:876]``                                           east   122.3 to 15.9     bit 876 first
+``pa_valid[n]``                                                 east   430.1, 309.8,     on chain n's centre line
+                                                                       189.5, 69.1
+==============================================================  =====  ================  ============================
 
 Clocks
 ------
 
-===========  ==================================================================
-port         requirement
-===========  ==================================================================
-``clk``      1.125 GHz (888.8 ps)
-``axi_clk``  ``clk`` divided by two in the SoC clock controller, with every
-             rising edge on a rising edge of ``clk``
-both         at the block's ports within 20 ps of each other, in functional
-             and in shift mode
-===========  ==================================================================
+``clk`` is 1.125 GHz (888.8 ps). ``axi_clk`` is ``clk`` divided by two in the
+SoC clock controller, and every rising edge of ``axi_clk`` must fall on a
+rising edge of ``clk``. The rising edges of the two clocks must reach their
+ports at most 20 ps apart, in functional and in shift mode.
 
 The block contains no clock divider or mux. Paths between ``clk`` and
-``axi_clk`` are timed as synchronous single-cycle paths, and the constraints
-count the 20 ps port skew into their uncertainty. A larger skew at the ports
-is not covered by the block's sign-off. In shift mode the tester drives both
-clock ports from one 100 MHz scan clock, ``scan_en`` is 1, and all 18 scan
-chains shift. In functional mode ``scan_en`` must be tied or driven to 0.
+``axi_clk`` are timed as synchronous single-cycle paths of 888.8 ps, and the
+constraints add the 20 ps port skew to their uncertainty, which makes 47 ps
+for setup and 28 ps for hold on those paths against 27 ps and 8 ps within one
+clock. A larger skew at the ports is not covered by the block's sign-off.
+
+In shift mode the tester drives both clock ports from one 100 MHz scan clock
+(``scan_clk``), and ``scan_en`` is 1. In functional mode ``scan_en`` must be
+tied or driven to 0.
 
 Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain.
-Each is active low, may be asserted at any time without regard to the clock,
-and is synchronized inside the block. Each must stay low for at least four
-cycles of its own clock, and both clocks must run during either reset. Either
-reset may be used alone, with the results given in *Bangassou-DPAM
-interface*, section "Resets". The block holds its AXI ready signals low until
-both domains are out of reset, so no software delay is needed after a reset.
-Both resets must be held high during scan shift.
+Both are active low, may be asserted at any time without regard to the
+clock, and are synchronized inside the block by two flops in their own
+domain. The constraints bound each port only to its synchronizer, with no
+hold check.
 
-Supply
-------
+=============  ===========  =========================  ========================
+reset          domain       low for at least           takes hold within
+=============  ===========  =========================  ========================
+``rst_n``      ``clk``      4 cycles of ``clk``        10 cycles of ``clk``
+``axi_rst_n``  ``axi_clk``  4 cycles of ``axi_clk``    3 cycles of ``axi_clk``
+=============  ===========  =========================  ========================
 
-The block sits on one always-on supply (VDD, VSS, 0.7 V nominal, timed down
-to 0.63 V). It has no supply pins on its edges and draws only from bumps on a
-50 um grid over the whole outline, VDD and VSS alternating as a checkerboard,
-with bump centres at 25 um plus a multiple of 50 um from the block's origin.
-That is 40 bumps, 20 of each net. The first estimate of peak power, with all
-four chains at full rate and capture running, is 200 to 270 mW. The block's
-static drop limit of 3% at 1.25 times peak power is counted from the bumps
-inward, so drop in the package and the SoC's bump supply is outside it.
+Both clocks must run during either reset. At power-up:
 
-Pins
-----
+1. Start ``clk`` and ``axi_clk`` with ``rst_n``, ``axi_rst_n`` and
+   ``scan_en`` at 0.
+2. Hold both resets low for at least four cycles of their own clock.
+3. Release them, in either order. The block holds AWREADY, WREADY and
+   ARREADY at 0 until both domains are out of reset, so no software delay is
+   needed. An access offered right after ``rst_n`` rises waits at most 16
+   cycles of ``clk``.
+4. Load the tables before any chain is started, because the correction
+   banks, the staging grid and the capture buffer are undefined after
+   power-up.
 
-==========================================  =====  ============================
-ports                                       edge   placement
-==========================================  =====  ============================
-``dfe_valid``, ``dfe_sample``               west   chain n's bits in chain n's
-                                                   row, chain 0 to the north
-``s_axi_*``, ``irq``                        west   mid height
-``clk``, ``axi_clk``, ``rst_n``,            west   mid height
-``axi_rst_n``
-``scan_en``, ``scan_in``, ``scan_out``      west   mid height
-``pa_valid``, ``pa_code``                   east   chain n's bits in chain n's
-                                                   row, in code order
-==========================================  =====  ============================
+Either reset may also be used alone, with the results given in
+*Bangassou-DPAM interface*, section "Resets". Both resets must be held high
+during scan shift.
 
-The port budgets that the SoC must meet are, at the ports and against the
-clock named:
+Supply and bumps
+----------------
 
-==================  =========  ===============================================
-ports               clock      budget outside the block
-==================  =========  ===============================================
-``dfe_*``           ``clk``    360 ps input delay (the DFE is the west
-                               neighbour)
-``pa_*``            ``clk``    490 ps output delay (the PA arrays lie across
-                               the die)
-``s_axi_*``         axi_clk    800 ps input and output delay
-``irq``             axi_clk    800 ps output delay
-==================  =========  ===============================================
+The block sits on one always-on supply (VDD and VSS, 0.7 V nominal, timed
+down to 0.63 V). It has no supply pins on its edges and draws only from 40
+bumps on a 50 um grid over the whole outline, VDD and VSS alternating as a
+checkerboard. Bump centres lie 25 um plus a multiple of 50 um from the
+origin, and VDD sits where the column and row numbers (from 0 at the
+origin) add up to an even number:
 
-The AXI4-Lite port has no AWPROT or ARPROT inputs and serves one transaction
-at a time.
+=======  ========  ========  =========  =========
+y (um)   x = 25    x = 75    x = 125    x = 175
+=======  ========  ========  =========  =========
+475      VSS       VDD       VSS        VDD
+425      VDD       VSS       VDD        VSS
+375      VSS       VDD       VSS        VDD
+325      VDD       VSS       VDD        VSS
+275      VSS       VDD       VSS        VDD
+225      VDD       VSS       VDD        VSS
+175      VSS       VDD       VSS        VDD
+125      VDD       VSS       VDD        VSS
+75       VSS       VDD       VSS        VDD
+25       VDD       VSS       VDD        VSS
+=======  ========  ========  =========  =========
 
-Hand-off views
---------------
+The top's grid ends in a mesh on M8 (horizontal) and M9 (vertical) that
+carries power only. Its straps are 2.0 um wide, with a VDD and VSS pair every
+6.25 um and one pair centred on every bump row and column. Under the 20 um
+bump footprint that our IR models assume there are therefore three M9 straps
+of each net, and the bump must connect to the three of its own net only. For
+example, the VDD bump at (25, 25) lands on the VDD straps at x = 20.3, 26.6
+and 32.8 um and must clear the VSS straps at 17.2, 23.4 and 29.7 um. Sign-off's IR check feeds
+each bump at nine points, on those three straps at the bump centre and 7 um
+above and below it. The IR figures assume all 40 bumps connected.
 
-==========  ==============================================  =======================
-view        contents                                        make target
-==========  ==============================================  =======================
-GDS         ``dpam_top`` with its four partitions           ``make top-gds``
-LEF         abstract of ``dpam_top``                        ``make top-lef``
-LEF         abstract of ``dpam_chain``, with its Liberty    ``make chain-abstract``
-Liberty     ``dpam_top`` timing models at the slow,         ``make top-lib``
-            typical and fast corners
-netlist     final Verilog netlist of ``dpam_top``           ``make top-netlist``
-SPEF        extracted parasitics per corner                 ``make top-spef``
-SDC         functional and shift constraints                ``make top-sdc``
-==========  ==============================================  =======================
+At peak load (all four chains at full rate with capture running), sign-off's
+power check of run r08 gives 340.9 mW, so the block draws about 487 mA at
+0.7 V, or 24 mA per VDD bump on average. This is an estimate (see below).
 
-``make views`` builds all of them. Timing rests on SRAM models with typical
-views only, derated by 10%, so those figures are estimates.
+The static drop limit is 3% of the supply on VDD and on VSS each, at 1.25
+times peak power, counted from the bumps inward. Drop in the package and in
+the SoC's bump supply is outside it. In run r08 the top missed its sign-off
+IR limit. It dropped 2.53% (VDD) and 2.73% (VSS) at peak to the worst
+partition against its share of 2.0%. With the partition's own drop, the worst
+path from a bump to a cell reached 3.47% and 3.71% at 1.25 times peak, over
+the limit. Our own IR script read 2.10% and 2.19% on the same layout, so the
+two models disagree, and both are estimates.
 
 Firmware sequences
 ------------------
@@ -161,3 +248,86 @@ Each entry holds the chain's input samples, its corrected samples and a
 stamp. Stamps differ by the cycles between samples, and the code of every
 sample leaves exactly 17 cycles after the sample, which lets the firmware
 align a capture with its feedback receiver.
+
+Scan
+----
+
+Every flop is a scan flop. ``scan_en`` drives the scan enable of every flop
+and the test enable of every clock gate, so all gated clocks run during
+shift. The SRAMs are not scanned. No chain mixes clock domains, so no chain
+has a lockup latch.
+
+=================================  ========================  ===========  ============  ===========
+chain                              ports                     domain       flops (r08)   at scan_out
+=================================  ========================  ===========  ============  ===========
+4n and 4n + 2 (partition n)        ``scan_in``/``scan_out``  ``clk``      842           as shifted in
+                                   bits 4n and 4n + 2
+4n + 1 and 4n + 3 (partition n)    bits 4n + 1 and 4n + 3    ``clk``      843           inverted
+16, the top's ``clk`` flops        bit 16                    ``clk``      1328          as shifted in
+17, the top's ``axi_clk`` flops    bit 17                    ``axi_clk``  102           as shifted in
+=================================  ========================  ===========  ============  ===========
+
+Every stage is an ``SDFH`` flop whose QN feeds the next stage, so each stage
+inverts. A bit shifted in appears at ``scan_out`` after as many cycles as
+its chain has flops, inverted once per flop, which leaves it unchanged on an
+even chain and inverted on an odd one.
+
+To shift, the tester sets ``scan_en`` to 1, holds ``rst_n`` and ``axi_rst_n``
+high and drives ``clk`` and ``axi_clk`` from one 10 ns clock. It changes
+``scan_in`` after the falling edge and strobes ``scan_out`` before the rising
+edge, within the 4000 ps budgets above. Loading the longest chain takes 1328
+cycles. Our scan shift simulation of run r08's final netlists did exactly
+this and passed on all 18 chains (2,688 cycles, 33,474 bits compared). The
+order of the flops in each chain is written by the flow to
+``build/dpam_top/reports/scan_chains.txt`` and, for the partition,
+``build/dpam_chain/reports/scan_chains.txt``.
+
+Hand-off files
+--------------
+
+``make handoff`` collects the hand-off of one ``make signoff`` run in
+``build/handoff``, and never rebuilds anything. It checks that the views were
+written from the same final layouts, and writes ``MANIFEST.txt``, which names
+every file with its sha256, its size, the run and the commit. The run is
+named on the command line (``make handoff HANDOFF_RUN=r08``).
+
+========================================  ==================================================
+file                                      contents
+========================================  ==================================================
+``dpam_top.gds``                          the top with its four partitions merged
+``dpam_top/dpam_top.lef``                 abstract of the top
+``dpam_top/dpam_top_slow.lib``,           timing models at the slow, typical and fast
+``_typical.lib``, ``_fast.lib``           corners
+``dpam_top/dpam_top.v``                   final netlist of the top, with ``dpam_chain`` as a
+                                          module
+``dpam_top/dpam_top_slow.spef``,          extracted parasitics per corner
+``_typical.spef``, ``_fast.spef``
+``dpam_top/dpam_top.func.sdc``,           functional and shift constraints
+``dpam_top.shift.sdc``
+``dpam_chain/...``                        the same views of the partition, which flat timing
+                                          and gate-level simulation of the top need
+``MANIFEST.txt``                          the list above with sums, run and commit, and the
+                                          partitions and SRAMs counted in the GDS
+========================================  ==================================================
+
+The views of record are those of run r08, the partition from commit 0f1279d
+and the top from commit 4006d2e. Run r09 (commit 2dd45a6) repaired the top
+in an ECO but ran sign-off only in parts, so its views are not handed off.
+The 40 SRAMs are the kit's ``fakeram7_256x32`` and ``fakeram_256x128``
+abstracts, which have no layout, so their cells are empty in the GDS.
+
+Estimates
+---------
+
+These figures rest on the SRAMs' stand-in models and are estimates:
+
+- Timing of every path through an SRAM. The SRAMs have typical views only,
+  which are derated by 10% at every corner (a 218 ps read access is timed
+  as 240 ps).
+- Power at peak and the supply current. Sign-off counts each SRAM at its
+  Liberty power plus a fixed 3 mW (256x32) or 6 mW (256x128) from its
+  configuration, and each partition at the 71.8 mW of the partition's own
+  run. Our own IR script counts an SRAM at the fixed figure alone, which puts
+  a partition at 46.3 mW. *Bangassou-DPAM design plan* first estimated 200 to
+  270 mW for the whole block.
+- Static IR drop, which rests on that power.
