@@ -60,3 +60,39 @@ every other port            in/out  5000    half the 10 ns scan period
 The shift clock is 10 ns, so the scan allowances are generous. The top gives
 the tester 4000 ps on each side, and the partition adds 500 ps for the wiring
 and buffers between the top's scan pins and its own west edge.
+
+The partitions' registers in the top's budgets
+----------------------------------------------
+
+The top's port budgets count from the mean clock arrival at its registers
+too. When the top is timed alone, the partitions are blocks with Liberty
+views, so the mean covers only the top's 1,328 ``clk`` registers. Flat timing
+of the hierarchy, which is what the SoC will see, also counts the
+partitions' 13,480 registers. The two means differ, and an input's minimum
+delay then means a different instant in the two analyses. On the routed trees
+of run r09 (flat timing, final netlists and SPEF of both levels) they were:
+
+======  ===================  =====================  ======================  ==========
+corner  top registers (ps)   partition registers    every register (ps)     difference
+======  ===================  =====================  ======================  ==========
+FF      265.7                262.3                  262.6                   3.1 ps
+SS      431.4                410.1                  412.0                   19.4 ps
+======  ===================  =====================  ======================  ==========
+
+At SS the top's delay chains, which hold its registers back to the
+partitions' insertion, are slower than the partitions' trees. The top's SDC
+therefore lowers the minimum input delay of ``dfe_*`` and ``scan_in*`` by
+5 ps at FF and 20 ps at SS when the partitions are blocks, and the top's
+repair pads those paths by as much. Flat timing reads the same SDC with
+the partitions' netlists and needs no offset. The flow repairs hold with the
+slow and fast corners loaded together and takes the FF figure, since hold
+binds there.
+
+The first flat timing of the hierarchy (runs r08 and r09) read the SDC
+before the SPEF. The reference register of each budget was then chosen on
+unannotated arrivals, and at FF it was 38 ps ahead of the mean, which showed
+hold misses of -20.0 ps on the samples into chain 0. With the parasitics read
+first, as in sign-off, the same layout misses by 1.2 ps at FF on two sample
+bits of chain 0 and meets hold at SS. That residue comes from the partitions'
+clock pins, which the ECO's reroute of run r09 spread from 20 to 47 ps at FF,
+with chain 0 the latest.

@@ -586,7 +586,10 @@ top          M7 vertical straps (0.288 um, a pair every 5.4 um) over the
              power only: 2.0 um wide (the widest the rules allow), a VDD and
              VSS pair every 6.25 um, eight pairs to the bump pitch with one
              pair centred on every bump row and column. M7 then carries
-             current at most about 3 um to an M8 strap of its net.
+             current at most about 3 um to an M8 strap of its net. One more
+             M7 pair straddles the partitions' centre line (x = 134.35 um).
+             The via stacks from the M2 rails to M7 use a 78 nm cut pitch,
+             since the default put V6 cuts 34 nm apart against 45 nm.
 ===========  ===================================================================
 
 A VDD and VSS pair of M5 straps (0.12 um each, 0.072 um apart) takes about 4
@@ -595,6 +598,22 @@ barrels. The first top grid had one M8 and M9 pair per bump row and column
 (50 um apart) and dropped 5.5% (VDD) and 7.1% (VSS) at 1.25 times peak on the
 placed top, mostly in M7 and M8 between the bump rows and the partitions'
 pins; the dense M8 and M9 mesh took that to 1.6% and 1.7%.
+
+Sign-off's IR solver treats a partition as one load. Its current enters the
+partition's M6 pins on the partition's centre line, and the current file of
+run r08 shows every VDD pin fed from the M7 strap at x = 132.49 um, 1.86 um
+west of that line, and from the one at 137.89 um. That 1.86 um of M6 pin
+(0.288 um wide, 2.5 ohm) carried up to 5.8 mA and held about 14 mV of the
+17.7 mV that sign-off read at chain 1, so the top read 2.53% (VDD) and 2.73%
+(VSS) at peak against its 2.0% share. The mesh above it dropped only a few mV.
+The extra M7 pair over the centre line puts a via on every pin at that line.
+
+The project's script is a second model and is not expected to match sign-off
+exactly. It gives each active SRAM exactly its specification figure, where
+sign-off adds the figure to the SRAM's Liberty power (a partition then draws
+46.3 mW in our model and 71.8 mW in sign-off's, run r08). It feeds each bump
+over a 20 um square source instead of nine points on the M9 straps, and it
+gives M8 and M9 a far lower resistance than sign-off's 0.4 ohm per square.
 
 The limit is a static drop of 3% of the supply, on VDD and on VSS each, at
 1.25 times peak power. Static drop scales with current, so that is 2.4% at the
