@@ -8,9 +8,13 @@ set clock_tree_args {
   -dont_use_dummy_load
 }
 set setup_margin 10
+set hold_margin 20
+
 # Run r09's route stage met hold with 20 ps on global-route wires and missed
-# by 4.1 ps on the extracted ones (scan inputs of the register file)
-set hold_margin 30
+# by 4.1 ps on the extracted ones (scan inputs of the register file). The
+# tree stage cannot take 30 ps: its repair stops at the buffer limit (4,285
+# buffers, run r10).
+set route_hold_margin 30
 
 # Loader and capture gates in LVT and stronger than the wrapper's ICGx1
 set gate_sizes {

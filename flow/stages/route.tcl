@@ -30,11 +30,15 @@ clock_report build/$design/reports/route_clock.rpt
 
 # Routed clock wires shift the tree from its estimate: repair again, and
 # reroute only the nets that the repair and legalization touched. The slew
-# margin covers the step from global route to extracted wires.
+# margin covers the step from global route to extracted wires, and a level
+# may give hold a margin of its own here for the same step.
+if {![info exists route_hold_margin]} {
+  set route_hold_margin $hold_margin
+}
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file build/$design/reports/route_congestion.rpt
 estimate_parasitics -global_routing
