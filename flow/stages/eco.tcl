@@ -76,6 +76,9 @@ if {$setup >= $eco_trigger && $hold >= $eco_trigger && !$eco_extra} {
   close $report
   file copy -force $out/5_route.odb $out/5_eco.odb.tmp
   file rename -force $out/5_eco.odb.tmp $out/5_eco.odb
+
+  # The copy keeps the source's time, which make would take for a stale file
+  file mtime $out/5_eco.odb [clock seconds]
   puts [read [open $report_file]]
   exit
 }
