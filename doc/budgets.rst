@@ -11,20 +11,20 @@ the hold check at each port.
 Functional mode
 ---------------
 
-========================================  ======  ======  ===========================================
-port group                                dir     max ps  derivation
-========================================  ======  ======  ===========================================
-``dfe_valid``, ``dfe_sample``             in      430     top budget 360 ps plus 70 ps for the west
-                                                          column crossing
-``pa_valid``, ``pa_code``                 out     540     top budget 490 ps plus 50 ps for the east
-                                                          margin
-``tbl_valid``, ``tbl_addr``, ``tbl_data`` in      444.4   half the cycle
-``tbl_ready``                             out     444.4   half the cycle
-``cap_valid``, ``cap_data``               out     444.4   half the cycle
-``clk_en``, ``run``, ``rst_n``            in      444.4   half the cycle
-``scan_in``                               in      444.4   half the cycle (no data in this mode)
-``scan_out``                              out     444.4   half the cycle (no data in this mode)
-========================================  ======  ======  ===========================================
+=========================================  ======  ======  ===========================================
+port group                                 dir     max ps  derivation
+=========================================  ======  ======  ===========================================
+``dfe_valid``, ``dfe_sample``              in      430     top budget 360 ps plus 70 ps for the west
+                                                           column crossing
+``pa_valid``, ``pa_code``                  out     540     top budget 490 ps plus 50 ps for the east
+                                                           margin
+``tbl_valid``, ``tbl_addr``, ``tbl_data``  in      444.4   half the cycle
+``tbl_ready``                              out     444.4   half the cycle
+``cap_valid``, ``cap_data``                out     444.4   half the cycle
+``clk_en``, ``run``, ``rst_n``             in      444.4   half the cycle
+``scan_in``                                in      444.4   half the cycle (no data in this mode)
+``scan_out``                               out     444.4   half the cycle (no data in this mode)
+=========================================  ======  ======  ===========================================
 
 Samples cross the top's west column, about 50 um, from the ``dfe_`` pins on
 the die edge to the partition's west pins. At the slow corner a BUFx4 driving

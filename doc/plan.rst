@@ -434,17 +434,18 @@ The outline is fixed at RTL freeze (commit 002dca5) and held as a goal on
 ``die_area_um2`` at each level. It follows from the starting utilization and
 the frozen netlist as the floorplan stage computes it:
 
-==========  ===========================================================  ============  ==========
-level       derivation                                                   outline (um)  area (um2)
-==========  ===========================================================  ============  ==========
-partition   (2,580 um2 cells + 2,809 um2 banks) / 0.46 = 11,715 um2 of   113.18 x      12,712
-            core; 108.0 um core height, so 108.48 um wide, rounded up to  112.32
-            108.86 um (0.432 um steps); plus a 2.16 um margin each side
-top         four partitions (112.32 um) and three 8 um channels = 473 um  200 x 500     100,000
-            high, 50 um column + 8 um channel + 113 um partition + 17 um
-            pin margin = 188 um wide, both rounded up to the 50 um bump
-            grid
-==========  ===========================================================  ============  ==========
+=========  ==============================================================  ===============  ==========
+level      derivation                                                      outline (um)     area (um2)
+=========  ==============================================================  ===============  ==========
+partition  (2,580 um2 cells + 2,809 um2 banks) / 0.46 gives 11,715 um2 of  113.18 x 112.32  12,712
+           core. At the 108.0 um core height that is 108.48 um wide,
+           rounded up to 108.86 um (0.432 um steps), plus a 2.16 um
+           margin on each side.
+top        Four partitions (112.32 um) and three 8 um channels are 473 um  200 x 500        100,000
+           high. A 50 um column, an 8 um channel, the 113 um partition
+           and a 17 um pin margin are 188 um wide. Both are rounded up to
+           the 50 um bump grid.
+=========  ==============================================================  ===============  ==========
 
 The goals are at most 12,800 um2 for the partition and 100,000 um2 for the
 top. The partition's core then runs at 45.9% of synthesized area, and the top
@@ -742,32 +743,141 @@ scripts cover the rest:
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-The mutant runs of commit 6e956d3 (``make function``; the RTL is that of
-commit 002dca5) met both bars at both levels: at the partition 29 of 30 and
-15 of 20 control mutants caught, at the top 27 of 30 and 18 of 20. These
-survive:
+The mutant runs of ``make function`` on the RTL of commit 002dca5 meet both
+bars at both levels. With the gated-clock bench ``dpam_gate_tb`` listed
+beside ``dpam_tb`` (see below), the benches catch:
 
-- Clock gates kept open. A bank gate or rank gate enable stuck at 1 (three
-  draws in the lanes' ``valid[1] | write_accept`` terms, one at an ICG's
-  enable pin), the bank read enable stuck at 1 (reads that no output uses),
-  the partition's ``busy`` stuck at 1 after reset, the entry gate's test
-  enable inverted, the capture gate enable stuck at 1 during reset, and the
-  reset term of the partition's entry gate stuck at 0 (the top holds
-  ``clk_en`` high through every reset, so the partition never depends on
-  that term in this design). None of these changes a port, so no functional
-  test can see them. They cost power only, and the idle-to-full power run is
-  the test that bounds them.
-- The capture block's pending-command term dropped from the register file's
-  wait for a command to reach a gated block. The write to CAP_CTRL is then
-  acknowledged a few ``clk`` cycles early; the acknowledgement crosses to
-  ``axi_clk`` through the four-phase handshake, which takes longer than the
-  capture gate needs to open, so the next access sees the armed capture
-  either way. No test through the ports has been found that shows it.
-- The empty-bus term of the copy's end condition, dropped. The loader
-  registers the partitions' ready, and the copy then ends only on its last
-  transfer, which differs only when a target's ready falls in mid-copy; that
-  happens only in a reset, which clears the loader first. No test through
-  the top's ports can reach it.
+=========  ===========  =============  ==================================
+level      all modules  control logic  ``dpam_tb`` alone (binds at a
+                                       release)
+=========  ===========  =============  ==================================
+partition  30 of 30     19 of 20       29 of 30, 14 of 20
+top        29 of 30     19 of 20       27 of 30, 18 of 20
+=========  ===========  =============  ==================================
+
+These survive ``dpam_tb`` alone, numbered as in the runs:
+
+=========  =======  ======  ===================================================
+level      draw     number  mutant
+=========  =======  ======  ===================================================
+partition  all      11      test enable of the entry gate inverted
+partition  control  93      reset-in-flight term of the entry gate's enable
+                            stuck at 0
+partition  control  104     ``busy`` loaded with 1 in reset
+partition  control  105     ``write_accept`` stuck at 1 in the rank 2 gate
+                            enable of lane 0
+partition  control  109     input of lane 1's bank enable flop stuck at 1
+partition  control  110     input of lane 0's bank enable flop stuck at 1
+top        all      15      capture gate enable stuck at 1
+top        all      19      bank gate enable of chain 2, lane 0, stuck at 1
+top        all      22      capture's pending command dropped from the
+                            register file's wait
+top        control  102     empty-bus term of the copy's end dropped
+top        control  106     input of chain 0, lane 1's bank enable flop
+                            stuck at 1
+=========  =======  ======  ===================================================
+
+Clock gates held open
+  Mutants 11, 104, 105, 109, 110, 15, 19 and 106 keep a gated clock running
+  and change no port of the top. ``dpam_tb`` may not reach inside the
+  design, and the mutant runs flatten the RTL, so the gated clocks are
+  watched by a second bench, ``dpam_gate_tb``. It wraps ``dpam_tb``, binds a
+  watch into every ICG and fails the run when a gated clock ticks while the
+  rules of "Clock gating" have it off:
+
+  ============  ==============================================================
+  gate          must not tick when
+  ============  ==============================================================
+  entry         the chain has been stopped for longer than the drain, with no
+                copy to it and no ``clk`` reset near
+  busy          no pair that the chain could take was offered 2 to 18
+                cycles before, no copy targets it and reset-in-flight has
+                ended
+  rank k        no such pair was offered k cycles before (the pointer gate
+                counts as rank 12)
+  bank          no such pair was offered 3 cycles before and no copy targets
+                the chain
+  table write   no copy targets the chain
+  loader        no copy and no STAGING access is under way
+  capture       no capture is armed or running, no CAPTURE access is under
+                way and the selected chain's entry gate is off
+  ============  ==============================================================
+
+  Reset-in-flight is taken to end 4 cycles after ``rst_n`` rises (two
+  synchronizer stages, the top's stage and the partition's own), which is
+  what shows mutant 104. The capture gate may open while its chain's clock
+  runs (see "Clock control"), and it must run through a whole capture
+  because the stamps count every cycle, so it is held to be off only when
+  neither applies. With ``dpam_gate_tb`` listed as an extra bench of both
+  sign-off configurations (runs stop, copy, capture and clk_reset), it
+  catches all eight, and at the partition also the table write gate held
+  open, which the runs above set aside. The scores are then 30 of 30 and 19
+  of 20 at the partition and 29 of 30 and 19 of 20 at the top. Both
+  configurations list it, so ``make function`` and CI run it. Sign-off counts
+  an extra bench only below a release, where the main bench's scores above
+  stand alone.
+
+Entry gate without its reset term (93)
+  The partition's ports require ``clk_en`` at 1 during reset. The clock
+  control raises ``clk_en`` at the same edge that lowers the partition's
+  ``rst_n`` and holds it until the partition's own stage has cleared, so the
+  entry gate is open in every cycle in which the dropped term is 1. Only a
+  parent that breaks the port rule could show the mutant. The partition is
+  judged alone, with ``clk_en`` free, so sign-off's equivalence proof
+  cannot replace it.
+
+Capture command acknowledged early (22)
+  Let E be the cycle in which the register file executes a CAP_CTRL write
+  that arms a capture while the capture gate is closed:
+
+  =====  ==============================================  ======================
+  cycle  capture                                         register file
+  =====  ==============================================  ======================
+  E+1    ``capture_arm`` is 1                            both wait
+  E+2    ``arm_pending`` is 1, gate enable still 0       the mutant finishes
+  E+3    gate enable is 1                                the mutant's ack is 1
+  E+4    ``active`` is 1, so samples on the ports from   the design finishes
+         E+4 on are recorded
+  E+5                                                    the design's ack is 1
+  =====  ==============================================  ======================
+
+  BVALID rises at the first ``axi_clk`` edge after the ack, so the design
+  answers in cycle E+6 or E+7 and the mutant in E+4 or E+5. The capture run
+  shows it: 9 cycles from AW to BVALID in the design and 7 with the mutant,
+  for every accepted CAP_CTRL write, whether it arms, stops or only selects.
+  Even with the mutant the capture is armed by the first cycle in which
+  BVALID can be seen, and a stop takes effect at E+3, since the gate of a
+  running capture is open. The next request reaches the register file at
+  least six cycles after the ack, so every later access reads the same
+  state. What differs at the ports
+  is only the write response, one ``axi_clk`` cycle sooner. The interface
+  leaves the response latency open and asks only that the write take effect
+  within 24 cycles of its response, so a test that caught this mutant would
+  have to fix the latency at 9 cycles. We keep it as a survivor rather than
+  test the implementation in place of the interface.
+
+Copy end without the empty-bus term (102)
+  With the term dropped, the copy ends on ``read_address[8] & ~read_issued &
+  transfer``. This differs from the design only in a cycle with the copy
+  active, ``read_address`` at 256, no read issued and the table bus empty,
+  and that cycle never comes:
+
+  - In the cycle k that loads the word of address 255 onto the bus, the
+    next address is 256, so no further read is issued and ``read_address``
+    moves to 256 at the end of the cycle.
+  - At the edge that ends cycle k the bus takes ``copy_targets`` as its
+    valid bits. They are not 0, because the register file starts a copy
+    only with targets and only while none is busy, so they hold for the
+    whole copy.
+  - From k+1 on nothing loads the bus again. It empties only by a
+    transfer, and that transfer ends the copy in both versions.
+  - The loader's gate is open for the whole copy and during a ``clk``
+    reset, which clears the copy state, the address and the bus together.
+
+  The mutant is therefore equivalent in every state the top reaches.
+  Sign-off's equivalence proof cuts the register file away and lets ``copy_start`` arrive during a
+  copy with no targets, which empties the bus early, so it does not replace
+  the mutant.
 
 Targets
 -------

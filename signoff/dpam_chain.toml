@@ -15,6 +15,13 @@ sdc = ["constraints/dpam_chain.func.sdc"]
 name = "shift"
 sdc = ["constraints/dpam_chain.shift.sdc"]
 
+# Gated clocks of idle chains and pipelines, watched around the main bench
+[[extra_bench]]
+top = "dpam_gate_tb"
+files = ["rtl/dpam_top*.v", "rtl/dpam_sync.v", "rtl/dpam_sram_256x128.v", "tb/dpam_tb.sv", "tb/dpam_gate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stop", "+test=copy", "+test=capture", "+test=clk_reset"]
+
 [[macro]]
 name = "fakeram7_256x32"
 

@@ -25,6 +25,13 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every access is a word access, so the byte offset bits are ignored, as the interface specification states"
 
+# Gated clocks of idle chains and pipelines, watched around the main bench
+[[extra_bench]]
+top = "dpam_gate_tb"
+files = ["tb/dpam_tb.sv", "tb/dpam_gate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stop", "+test=copy", "+test=capture", "+test=clk_reset"]
+
 [[macro]]
 name = "fakeram7_256x32"
 
