@@ -14,6 +14,20 @@ flow_read_sdc
 flow_layers
 global_connect
 
+# insert_buffer appends one number to both names it is given, so a buffer
+# and its net can share a name (clock_delay_106249 in run r10), which netlist
+# readers refuse. Such a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Final: $renamed nets renamed apart from their buffers"
+
 # Database and DEF first: extraction drops the router's patches
 set out build/$design
 write_def $out/6_final.def
