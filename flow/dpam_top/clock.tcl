@@ -36,6 +36,7 @@ proc clock_before_tree {} {
 # because paths between the two clocks are timed as one synchronous cycle.
 proc clock_after_tree {} {
   clock_center_leaves 8
+  clock_split_wide_leaves 40
   clock_attach_srams $::detached_srams BUFx12f_ASAP7_75t_L
   estimate_parasitics -placement
   set groups [clock_sink_groups]
@@ -56,6 +57,79 @@ proc clock_after_tree {} {
   }
   clock_delay_pins $root $target BUFx4_ASAP7_75t_L $axi_registers 30
   clock_report build/dpam_top/reports/cts_tree.rpt
+}
+
+# The capture block's registers stand along the column, and the tree left
+# leaves that reach registers up to 133 um apart (run r10, 103 ps of slew at
+# SS, which the estimate read as 10 ps). Such a leaf is cut into groups whose
+# registers lie within the span along the leaf's long side, and each group
+# gets a copy of the leaf buffer beside it, fed from the same net, so every
+# register keeps its number of stages.
+proc clock_split_wide_leaves {span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]] || [$master isBlock]} {
+        set sinks {}
+        break
+      }
+      lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+    if {[llength $sinks] < 2} continue
+
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    set axis [expr {$height > $width ? 1 : 0}]
+    if {max($width, $height) <= $span * $dbu} continue
+
+    set groups {}
+    set group {}
+    foreach sink [lsort -integer -index $axis $sinks] {
+      if {[llength $group] && [lindex $sink $axis] - [lindex $group 0 $axis] > $span * $dbu} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+
+    set feed [[$driver findITerm A] getNet]
+    set master [$driver getMaster]
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      if {$group eq [lindex $groups 0]} {
+        $driver setLocation $x $y
+        continue
+      }
+      incr added
+      set buffer [odb::dbInst_create $block $master clock_leaf_$added]
+      set leaf [odb::dbNet_create $block clock_leaf_net_$added]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $leaf
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    incr split
+  }
+  puts "Clock: $split leaves wider than $span um split, $added leaf buffers added"
 }
 
 # Register clock pins within 45 ps on global-route wires, against the

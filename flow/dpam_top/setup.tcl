@@ -25,6 +25,12 @@ set power_layer M9
 # Placement
 set place_density 0.50
 
+# Longest wire that repair leaves unbuffered. The table bus runs as 128
+# parallel wires, whose extracted capacitance (0.25 fF/um) is 43% above the
+# estimate's, so a BUFx2 driving 172 um of it read 295 ps on the placement
+# estimate and 461 ps at SS after extraction (run r10).
+set max_wire_length 80
+
 # Scan chains by clock, stitched by location. The partitions' chains pass
 # through the top on scan_in[15:0] and scan_out[15:0].
 set scan_enable scan_en

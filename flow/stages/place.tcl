@@ -24,7 +24,11 @@ estimate_parasitics -placement
 if {[file exists flow/$design/place.tcl]} {
   source flow/$design/place.tcl
 }
-repair_design
+set repair_args {}
+if {[info exists max_wire_length]} {
+  set repair_args [list -max_wire_length $max_wire_length]
+}
+repair_design {*}$repair_args
 detailed_placement
 estimate_parasitics -placement
 

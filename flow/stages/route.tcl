@@ -36,7 +36,11 @@ if {![info exists route_hold_margin]} {
   set route_hold_margin $hold_margin
 }
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+set repair_args {}
+if {[info exists max_wire_length]} {
+  set repair_args [list -max_wire_length $max_wire_length]
+}
+repair_design -slew_margin 20 -cap_margin 10 {*}$repair_args
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
