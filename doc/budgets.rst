@@ -94,5 +94,5 @@ unannotated arrivals, and at FF it was 38 ps ahead of the mean, which showed
 hold misses of -20.0 ps on the samples into chain 0. With the parasitics read
 first, as in sign-off, the same layout misses by 1.2 ps at FF on two sample
 bits of chain 0 and meets hold at SS. That residue comes from the partitions'
-clock pins, which the ECO's reroute of run r09 spread from 20 to 47 ps at FF,
-with chain 0 the latest.
+clock pins, which spread from 20 ps at FF on global-route wires to 47 ps
+after extraction in run r09 (35.5 ps in run r10), with chain 0 the latest.

@@ -30,4 +30,5 @@ r07    002dca5*  dpam_top    timing       -25.3     -49.7      -11.1      0     
 r08    0f1279d*  dpam_chain  sign-off     0.0       0.0        +4.1       0           0      3,232 + 2,809               `r08 <r08-make-signoff.rst>`_
 r08    4006d2e*  dpam_top    sign-off     0.0       0.0        +5.2 eco   0           0      1,400 + 57,874              `r08 <r08-make-signoff.rst>`_
 r09    2dd45a6   dpam_top    timing, lay  0.0       0.0        +2.6 eco   0           0      1,401 + 57,874              `r09 <r09-top-eco.rst>`_
+r10    bd8ac55*  dpam_top    sign-off     0.0       0.0        +6.8       0           0      1,589 + 57,874              `r10 <r10-top-closure.rst>`_
 =====  ========  ==========  ===========  ========  =========  =========  ==========  =====  ==========================  =====================================

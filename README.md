@@ -9,12 +9,13 @@ placed four times under `dpam_top`, which adds an AXI4-Lite register port, a
 table loader and a capture buffer. The block is built in ASAP7 at 1.125 GHz
 with 40 SRAMs.
 
-<img src="runs/images/r08_dpam_top_route.png" width="200" alt="dpam_top routed (run r08)">
+<img src="runs/images/r10_dpam_top_route.png" width="200" alt="dpam_top routed (run r10)">
 
 The design is **not signed off**. Both levels are built from RTL to GDS by
 `make signoff` and judged by the full `signoff run` at each level. The
-partition gives SIGNOFF PASS (run r08, a clean checkout); the top does not
-yet: its misses are listed below and in `signoff/pending`.
+partition gives SIGNOFF PASS (run r08 from a clean checkout, and again in
+run r10 on its current configuration); the top does not yet: its misses are
+listed below and in `signoff/pending`.
 
 **RTL freeze** is declared at commit 002dca5: the RTL of both levels (`rtl/`)
 has not changed since, and run r08's reports call for no RTL change. A later
@@ -24,14 +25,16 @@ RTL change needs a reason from a report, a review or a failing test.
 
 Each figure names the run in `runs/` that made it and that run's commit.
 r08 is `make signoff` from a clean checkout (partition inputs of commit
-d9a6a57, flow of 0f1279d and 4006d2e; see its record).
+d9a6a57, flow of 0f1279d and 4006d2e; see its record). r10 is the top built
+again on r08's partition, with its stages at cfde01c to bd8ac55 (see its
+record), and one whole `signoff run` of the top.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | setup, partition | 888.8 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps | met, +14.6 ps after extraction | r08, 0f1279d |
 | hold, partition | SS and FF, 8 ps | met, +4.1 ps at FF | r08, 0f1279d |
-| setup, top | as above | met in both modes at every corner (r07's staging SRAM miss is gone) | r08, 4006d2e |
-| hold, top | SS and FF | met in both modes at every corner, after the ECO (+5.2 ps on its own extraction) | r08, 4006d2e |
+| setup, top | as above | met in both modes at every corner | r10, bd8ac55 |
+| hold, top | SS and FF | met in both modes at every corner without an ECO (+6.8 ps on the flow's extraction) | r10, bd8ac55 |
 | throughput | 2.25 GS/s per chain | 2.2502 GS/s | bench `+test=workload`, r08 |
 | latency | 17 cycles, equal on all chains | 17 on all four chains | bench `+test=workload`, r08 |
 | coverage | 90% of lines and branches | 100% lines and 100% branches at both levels | r08 (`signoff run` coverage) |
@@ -42,44 +45,47 @@ d9a6a57, flow of 0f1279d and 4006d2e; see its record).
 | partition utilization | rectangular, 46% at start | 108.86 x 108.0 um core, 52.3% routed | r08 |
 | top channels | at most 12 um | 8.0 um | `make size-report`, r08 |
 | static IR, partition | 0.4% at peak (its share of 3% at 1.25 x peak) | VDD 0.244%, VSS 0.238% (estimate: SRAMs at 3 mW) | r08 |
-| static IR, top | 2.0% at peak (2.5% at 1.25 x peak) | **missed** in sign-off: VDD 2.53%, VSS 2.73% at peak; the project's estimate on the same layout: 2.10% and 2.19% with the partition at 1.25 x peak (limit 3.0%) | r08, 4006d2e |
-| idle standard-cell power | at most 15% of full load | 5.04% (final netlists, typical corner, estimate) | `make power-checks` in r08 |
-| clock-pin slew, top | 60 ps at TT | **missed**: 77.5 ps at two capture clock pins (r08); 99.6 ps at three after the ECO's repair (r09) | r08 4006d2e, r09 2dd45a6 |
-| slew, top | 320 ps at SS | **missed**: 353.8 ps on 13 pins (r08); 379.4 ps on 10 after the ECO's repair (r09), table bus repeaters | r08 4006d2e, r09 2dd45a6 |
+| static IR, whole path | 3% at 1.25 x peak | project's second model: VDD 1.27%, VSS 1.28% (top 6.8 mV at the partition pins plus the partition's 2.1 mV; estimate) | `make power-checks` in r10 |
+| static IR, top | 2.0% at peak (2.5% at 1.25 x peak) | met in sign-off: VDD 1.51%, VSS 1.77% at peak (r08: 2.53% and 2.73%). The project's IR script is a second model (SRAMs at their figure alone, bumps as 20 um squares) and reads lower; see the design plan, "Power grid" | r10, bd8ac55 |
+| idle standard-cell power | at most 15% of full load | 5.12% (final netlists, typical corner, estimate) | `make power-checks` in r10 |
+| clock-pin slew, top | 60 ps at TT | **missed**: 98.1 ps at three capture clock pins after the split at global route (r10); best 77.5 ps (r08) | r10 bd8ac55, r08 4006d2e |
+| slew, top | 320 ps at SS | **missed**: 460.6 ps on 34 pins with the bus repeaters (r10); best 379.4 ps on 10 (r09); three attempts failed, see `signoff/pending` | r10 bd8ac55, r09 2dd45a6 |
 | size | about 22,000 cells a partition, 13,000 top | 21,999 and 12,007 routed | r08 |
-| DRC and LVS | no class beyond a stock block's | partition passes (r08); top: lvs and routing pass, DRC misses only V6.S.1-2-3 (168 markers in the grid's via stacks) | r09, 2dd45a6 |
+| DRC and LVS | no class beyond a stock block's | partition passes (r08, r10); top: drc, lvs and routing pass (the 78 nm cut pitch removed r09's 168 V6.S.1-2-3 markers) | r10, bd8ac55 |
 | scan shift | every chain shifts on the final netlists | 4 partition chains and 18 top chains pass | `make scan-shift` in r08 |
-| flat timing | both modes, slow and fast | setup met; **hold missed** in func mode: -20.0 ps at FF, -13.2 ps at SS on input ports into partition and capture registers | `make flat-timing` in r08 |
+| flat timing | both modes, slow and fast | met in both modes at SS and FF (r08's -20.0 ps hold came from the script reading the SDC before the SPEF, and from the budgets; see *Partition timing budgets*) | `make flat-timing` in r10 |
 | function | bench, coverage, mutants, gate-level | all runs pass at both levels, on RTL and on the synthesized and final netlists | r08 |
 
 ## Status
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table
-  (`doc/design_review.rst`), integration notes and partition budgets.
+  (`doc/design_review.rst`), integration notes (`doc/integration.rst`) and
+  partition budgets (`doc/budgets.rst`), with the outline at RTL freeze.
 - Bit-exact reference model (`model/`) with its vectors (`tests/cases/`).
-- RTL of both levels (`rtl/`), frozen at 002dca5, and the self-checking
-  testbench (`tb/`).
+- RTL of both levels (`rtl/`), frozen at 002dca5, the self-checking
+  testbench and the gated-clock bench (`tb/`).
 - Constraints by level and mode (`constraints/`), and the flow from
   synthesis through an ECO stage to GDS and hand-off views at both levels
   (`flow/`), driven by `make signoff` from a clean checkout (run r08).
-- The partition `dpam_chain`: SIGNOFF PASS, 28 checks (run r08).
+- The partition `dpam_chain`: SIGNOFF PASS, 29 checks (run r10 on r08's
+  layout).
+- At the top (run r10): slack, hold without an ECO, static IR, drc, lvs
+  and routing pass in one whole sign-off run, and flat timing passes.
 - The project's own checks: floorplan and scan targets, scan shift through
   every chain, four-state reset, idle power, IR at 1.25 times peak, size and
-  channels, flat timing (`scripts/`, `tests/`), and congestion maps.
+  channels, flat timing (`scripts/`, `tests/`), congestion maps, the
+  hand-off set (`make handoff`) and the figure tables (`make figures`).
 
 Open (each miss is in `signoff/pending` with its figure):
-- Top: slew on table bus repeaters (10 pins, 379.4 ps, r09), clock-pin
-  slew at three capture flops (99.6 ps, r09), DRC V6 spacing in the core
-  grid's via stacks (168 markers, r09), which needs a wider cut pitch in the
-  top floorplan,
-  IR (2.53% and 2.73% at peak against 2.0%), and the top's first recorded
-  row. The ECO of run r09 fixed the port buffer, routing, lvs and the
-  patch DRC markers; r09 ran sign-off in parts, not whole.
-- Flat timing: hold misses of up to 20 ps on input ports in func mode,
-  which the partition's Liberty view does not show.
-- Surviving mutants are clock-gate enables stuck open or terms that no
-  port can show; they are listed in `doc/plan.rst`.
+- Top slew on the table bus (34 pins, 460.6 ps in r10; best 379.4 ps in
+  r09). Three attempts have missed: the routed long segments are much
+  slower than the estimates that the repairs use.
+- Top clock-pin slew at three capture flops (98.1 ps in r10, best 77.5 ps).
+- The top's first recorded row in `runs/signoff.csv`.
+- One `make signoff` from a clean checkout on the current commit has not
+  been run; release 1.0 is not declared.
+- Surviving mutants are listed in `doc/plan.rst` ("Known weaknesses").
 
 ## Tools
 
@@ -103,6 +109,8 @@ with its Python module, Python 3 and GNU make, and ORFS's ASAP7 platform at
 | `make chain-check` | the placed partition against its floorplan and scan targets |
 | `make pictures` | layout pictures of both GDS and congestion maps of the route stage's global route |
 | `make scan-shift`, `make reset-x`, `make power-checks` | the project's scripts on the final netlists (also run by `make signoff`) |
+| `make handoff` | the hand-off set of one `make signoff` build in `build/handoff/`: merged top GDS, LEF and Liberty of both levels at three corners, netlists, SPEF, SDC and a manifest with checksums and instance counts (`make handoff-bad` shows its check failing) |
+| `make figures RUN=NAME` | IR, power and timing tables and maps of one run into `doc/results.rst` and `doc/images/` (`make figures-bad` shows it failing) |
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
 committed files. Run records are in `runs/`.
