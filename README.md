@@ -45,7 +45,7 @@ record), and one whole `signoff run` of the top.
 | partition utilization | rectangular, 46% at start | 108.86 x 108.0 um core, 52.3% routed | r08 |
 | top channels | at most 12 um | 8.0 um | `make size-report`, r08 |
 | static IR, partition | 0.4% at peak (its share of 3% at 1.25 x peak) | VDD 0.244%, VSS 0.238% (estimate: SRAMs at 3 mW) | r08 |
-| static IR, whole path | 3% at 1.25 x peak | project's second model: VDD 1.27%, VSS 1.28% (top 6.8 mV at the partition pins plus the partition's 2.1 mV; estimate) | `make power-checks` in r10 |
+| static IR, whole path | 3% at 1.25 x peak | sign-off's figures summed: VDD 2.19%, VSS 2.52% (top at the partition pins plus the partition, estimate; `doc/results.rst`). The project's IR script is a second model and reads about half of sign-off's top drop (0.98% against 1.88% on VDD at 1.25 x peak), because it gives the SRAMs their figure alone, feeds each bump over a 20 um square and takes lower M8 and M9 resistance; its whole path is 1.27% and 1.28% | r10, `make figures` and `make power-checks` |
 | static IR, top | 2.0% at peak (2.5% at 1.25 x peak) | met in sign-off: VDD 1.51%, VSS 1.77% at peak (r08: 2.53% and 2.73%). The project's IR script is a second model (SRAMs at their figure alone, bumps as 20 um squares) and reads lower; see the design plan, "Power grid" | r10, bd8ac55 |
 | idle standard-cell power | at most 15% of full load | 5.12% (final netlists, typical corner, estimate) | `make power-checks` in r10 |
 | clock-pin slew, top | 60 ps at TT | **missed**: 98.1 ps at three capture clock pins after the split at global route (r10); best 77.5 ps (r08) | r10 bd8ac55, r08 4006d2e |
