@@ -110,8 +110,9 @@ and C1 to C5 are settled there as part of the specification.
        partition and 2.0% top at peak, and sign-off's power window covers only
        the full-load part of the workload.
      - ``signoff`` ir at both levels, the IR script at 1.25 times peak
-     - partition 0.244% at peak, passes (r08); routed top misses: 2.53% VDD
-       and 2.73% VSS at peak in sign-off against 2.0% (r08), open
+     - partition 0.244% at peak, passes (r08); top 1.51% VDD and 1.77% VSS
+       at peak in sign-off against 2.0%, passes (r10, with an M7 pair over
+       the partitions' centre line; r08 read 2.53% and 2.73%)
    * - R10
      - A capture armed mid-slot pairs its first 10 or so entries with the
        inputs from before the arming, because the delay line was frozen while
