@@ -10,8 +10,11 @@ on the east edge, each chain in its own row with chain 0 to the north. The
 AXI, clock, reset and top scan pins sit on the west edge at mid height.
 Positions below count from the south-west corner.
 
-The block is not signed off yet. The figures below that come from a run name
-it, and the hand-off views are those of run r08.
+Both levels pass sign-off, the partition in run r10 and the top in run r11,
+but no single build from a clean checkout has yet given both passes, so the
+block is not signed off as a whole. The figures below that come from a run
+name it, and the hand-off views are those of run r11 (top) on run r08's
+partition.
 
 Ports
 -----
@@ -58,12 +61,10 @@ talk to the block against those arrivals. For example, at SS a sample
 launched by a SoC flop that is clocked with the block's registers must reach
 the ``dfe_`` pins within 360 ps of that clock edge.
 
-Note that flat timing of run r08, which times the top with the partitions'
-own netlists, misses hold in functional mode by up to 20.0 ps at FF (13.2 ps
-at SS) from ``dfe_sample`` into chain 0's input rank and the capture tap.
-Sign-off times the partitions by their Liberty views and passes these paths.
-This is open, so hold at the ``dfe_`` pins is not yet covered by a passing
-check.
+Flat timing of run r11, which times the top with the partitions' own
+netlists and parasitics, meets setup and hold in both modes at SS and FF,
+so hold at the ``dfe_`` pins is covered with the partitions' registers in
+view.
 
 The pins lie in these bands (run r08's abstract, y from the south edge):
 
@@ -178,17 +179,17 @@ each bump at nine points, on those three straps at the bump centre and 7 um
 above and below it. The IR figures assume all 40 bumps connected.
 
 At peak load (all four chains at full rate with capture running), sign-off's
-power check of run r08 gives 340.9 mW, so the block draws about 487 mA at
+power check of run r11 gives 341.7 mW, so the block draws about 488 mA at
 0.7 V, or 24 mA per VDD bump on average. This is an estimate (see below).
 
 The static drop limit is 3% of the supply on VDD and on VSS each, at 1.25
 times peak power, counted from the bumps inward. Drop in the package and in
-the SoC's bump supply is outside it. In run r08 the top missed its sign-off
-IR limit. It dropped 2.53% (VDD) and 2.73% (VSS) at peak to the worst
-partition against its share of 2.0%. With the partition's own drop, the worst
-path from a bump to a cell reached 3.47% and 3.71% at 1.25 times peak, over
-the limit. Our own IR script read 2.10% and 2.19% on the same layout, so the
-two models disagree, and both are estimates.
+the SoC's bump supply is outside it. In run r11 the top dropped 1.51%
+(VDD) and 1.77% (VSS) at peak to the worst partition against its share of
+2.0%. With the partition's own drop, the worst path from a bump to a cell
+reaches 2.19% and 2.52% at 1.25 times peak, against 3%. Our own IR script,
+a second model, reads 1.27% and 1.28% for the same path. Both are
+estimates.
 
 Firmware sequences
 ------------------
@@ -310,9 +311,9 @@ file                                      contents
                                           partitions and SRAMs counted in the GDS
 ========================================  ==================================================
 
-The views of record are those of run r08, the partition from commit 0f1279d
-and the top from commit 4006d2e. Run r09 (commit 2dd45a6) repaired the top
-in an ECO but ran sign-off only in parts, so its views are not handed off.
+The views of record are those of run r11, the top from commit f357072 on
+the partition of run r08 (commit 0f1279d), which passed sign-off again in
+run r10.
 The 40 SRAMs are the kit's ``fakeram7_256x32`` and ``fakeram_256x128``
 abstracts, which have no layout, so their cells are empty in the GDS.
 

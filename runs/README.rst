@@ -9,7 +9,7 @@ judged. Area is standard-cell area without taps, then macro or partition area.
 A star marks a run whose record names files that differed from the commit,
 and a plus a run of that commit with the changes that its record lists.
 r08 is ``make signoff`` from a clean checkout; its record says which commit
-each part came from.
+each part came from. r10 and r11 built the top again on r08's partition.
 
 RTL freeze: the RTL of both levels is frozen at commit 002dca5, the RTL of
 run r08. Later RTL changes need a reason from a report, a review or a
@@ -31,4 +31,5 @@ r08    0f1279d*  dpam_chain  sign-off     0.0       0.0        +4.1       0     
 r08    4006d2e*  dpam_top    sign-off     0.0       0.0        +5.2 eco   0           0      1,400 + 57,874              `r08 <r08-make-signoff.rst>`_
 r09    2dd45a6   dpam_top    timing, lay  0.0       0.0        +2.6 eco   0           0      1,401 + 57,874              `r09 <r09-top-eco.rst>`_
 r10    bd8ac55*  dpam_top    sign-off     0.0       0.0        +6.8       0           0      1,589 + 57,874              `r10 <r10-top-closure.rst>`_
+r11    f357072*  dpam_top    sign-off     0.0       0.0        +8.9       0           0      1,766 + 57,874              `r11 <r11-top-wire-length.rst>`_
 =====  ========  ==========  ===========  ========  =========  =========  ==========  =====  ==========================  =====================================

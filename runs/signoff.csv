@@ -18,3 +18,23 @@ dpam_chain,setup_slack_ns,0.014578
 dpam_chain,synth_cells,18100
 dpam_chain,timed_endpoints,14954
 dpam_chain,wire_length_um,126293
+dpam_top,bench_chain_gsps,2.2502
+dpam_top,bench_cycles,19908
+dpam_top,bench_full_end_ns,16277.9
+dpam_top,bench_full_start_ns,14944.7
+dpam_top,bench_idle_end_ns,17671.6
+dpam_top,bench_idle_start_ns,16306.4
+dpam_top,bench_latency_cycles,17
+dpam_top,cell_area_um2,1765.64
+dpam_top,core_area_um2,96930.8
+dpam_top,die_area_um2,100000
+dpam_top,excepted_endpoints,8
+dpam_top,exceptions,8
+dpam_top,hold_slack_ns,0.008944
+dpam_top,max_delays_ns,2.6664
+dpam_top,period_ns,0.8888
+dpam_top,power_mw,341.684
+dpam_top,setup_slack_ns,0.032582
+dpam_top,synth_cells,5254
+dpam_top,timed_endpoints,11172
+dpam_top,wire_length_um,242360
