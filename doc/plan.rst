@@ -563,6 +563,23 @@ to M7.
 The capture and staging macros stand as facing pairs like the banks (MY and
 R0, pins toward a 10 um channel), and all four partitions are placed R0.
 
+The table bus (128 data bits, 8 address bits) and the partitions' reset and
+scan enable run from the loader at mid height to all four partitions, up to
+190 um each way. Each such net gets a repeater beside every partition pin
+and one between each pair of partitions, and repair keeps every top wire
+under 80 um. The limit comes from the bus's own coupling: 128 parallel wires
+extract at about 0.25 fF/um, 43% above the estimate that repair works from,
+and a BUFx2 left to drive 172 um of it missed the 320 ps slew limit by 141 ps
+at SS (run r10). At 80 um the worst slew is 230 ps (run r11).
+
+The capture block's registers stand along the column near the partitions
+whose samples they take, so the tree builder grouped some of them on leaves
+up to 133 um long, which the estimate read as 10 ps of slew and extraction as
+103 ps. The top's clock plan therefore cuts every leaf wider than 40 um into
+groups of registers within 40 um of each other and gives each group a copy
+of the leaf buffer, so the registers keep the same number of stages. The
+clock-pin slew at TT is then 30 ps against 60 ps (run r11).
+
 Power grid
 ----------
 
