@@ -102,6 +102,23 @@ cells at the top                      14,135               15,262
 congestion over 90% (tree stage)      8.4% of gcells       9.1% of gcells
 ====================================  ===================  ===================
 
+Release bars, as a trial
+------------------------
+
+Both configurations were run whole with ``--release`` on the same builds
+(the top of this run, the partition of run r08), where an open item fails
+and only the main bench counts for mutants::
+
+    SIGNOFF PASS dpam_chain: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpam_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These are not the release: that needs the same passes on one clean build.
+
+A check of the shared stage scripts: the partition's placement, run again
+from a clean clone of commit 2cb602c on r08's floorplan database, gave a
+``3_place.odb`` byte for byte equal to r08's (sha256 1017501780...). Its
+tree, route, ECO and final stages were not run again.
+
 What was not run
 ----------------
 

@@ -84,7 +84,10 @@ Closed:
 Open:
 - One `make signoff` from a clean checkout of the current commit, which
   must give both passes again; the partition's shared stage scripts changed
-  after its last clean build (r08).
+  after its last clean build (r08). Its placement from a clean clone is
+  byte for byte r08's; its later stages were not run again. Both levels
+  also pass `signoff run --release` on the r10 and r11 builds (a trial, not
+  the release).
 - Release 1.0 is not declared.
 - The mutants that survive the benches are argued in `doc/plan.rst`
   ("Known weaknesses").
