@@ -57,21 +57,38 @@ check-floorplan-bad: build/dpam_chain/3_place.odb
 
 # Full sign-off from a clean checkout: both levels to GDS, the command at each
 # level, then the project's own scripts. Failures are collected, not stopped on.
+# One make process holds the whole graph, so the top's synthesis and placement
+# run beside the partition's tree and routing, the partition's sign-off beside
+# the top's tree and routing, and the project's scripts beside the top's
+# sign-off. Each OpenROAD stage keeps its pinned thread count.
+SIGNOFF_PARTS := dpam_chain dpam_top scan-shift reset-x power-checks
+
 signoff:
 	@rm -f build/signoff/summary.txt
 	@mkdir -p build/signoff
-	-$(MAKE) chain-final chain-views
-	-signoff run signoff/dpam_chain.toml -j $(SIGNOFF_CORES) --out build/signoff/dpam_chain; \
-	  echo "dpam_chain sign-off exit $$?" >> build/signoff/summary.txt
-	-$(MAKE) top-final top-views
-	-signoff run signoff/dpam_top.toml -j $(SIGNOFF_CORES) --out build/signoff/dpam_top; \
-	  echo "dpam_top sign-off exit $$?" >> build/signoff/summary.txt
-	-$(MAKE) scan-shift; echo "scan-shift exit $$?" >> build/signoff/summary.txt
-	-$(MAKE) reset-x; echo "reset-x exit $$?" >> build/signoff/summary.txt
-	-$(MAKE) -k power-checks; echo "power-checks exit $$?" >> build/signoff/summary.txt
+	-$(MAKE) -k -j3 signoff-run-chain signoff-run-top signoff-run-scripts
+	@touch build/signoff/summary.txt
 	@cat build/signoff/summary.txt
-	@! grep -v " exit 0$$" build/signoff/summary.txt > /dev/null
+	@status=0; for part in $(SIGNOFF_PARTS); do \
+	  if ! grep -q "^$$part exit " build/signoff/summary.txt; then \
+	    echo "$$part not run: a stage before it failed"; status=1; \
+	  elif ! grep -q "^$$part exit 0$$" build/signoff/summary.txt; then status=1; fi; \
+	done; exit $$status
 
+signoff-run-chain: chain-final chain-views
+	-signoff run signoff/dpam_chain.toml -j $(SIGNOFF_CORES) --out build/signoff/dpam_chain; \
+	  echo "dpam_chain exit $$?" >> build/signoff/summary.txt
+
+signoff-run-top: top-final top-views
+	-signoff run signoff/dpam_top.toml -j $(SIGNOFF_CORES) --out build/signoff/dpam_top; \
+	  echo "dpam_top exit $$?" >> build/signoff/summary.txt
+
+signoff-run-scripts: top-final top-views
+	-$(MAKE) -j1 scan-shift; echo "scan-shift exit $$?" >> build/signoff/summary.txt
+	-$(MAKE) -j1 reset-x; echo "reset-x exit $$?" >> build/signoff/summary.txt
+	-$(MAKE) -j1 -k power-checks; echo "power-checks exit $$?" >> build/signoff/summary.txt
+
+.PHONY: signoff-run-chain signoff-run-top signoff-run-scripts
 .PHONY: signoff
 
 # Pictures of the routed levels for the run records, and congestion maps of
