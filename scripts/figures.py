@@ -30,6 +30,19 @@ class InputError(Exception):
     pass
 
 
+
+IDLE_SCRIPT = "scripts/idle_power.tcl"
+CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
+
+
+def idle_corner():
+    """The corner of the idle-power script: the one cell_libs call it makes"""
+    with open(IDLE_SCRIPT) as handle:
+        found = re.findall(r"\[cell_libs (\w+)\]", handle.read())
+    if len(found) != 1 or found[0] not in CORNER_NAMES:
+        sys.exit(f"figures: {IDLE_SCRIPT} reads cell views of {found or 'no corner'}, not one known corner")
+    return f"{CORNER_NAMES[found[0]]} ({found[0]} views)"
+
 def fail(message):
     raise InputError(message)
 
@@ -587,10 +600,12 @@ def page(args, levels, ir, project, idle, timing, flat, power, supply):
     full, quiet = idle["windows"]["full"], idle["windows"]["idle"]
     out += [f"Idle is every chain set to run but between slots, with AXI traffic going on. The idle-power script "
             f"compares the standard-cell power of the two windows of the workload run on the final netlists, "
-            f"leaving the SRAMs out. It does not print its corner.", ""]
+            f"leaving the SRAMs out. It does not print its corner: the corner here is the one whose cell views "
+            f"the script reads (``{IDLE_SCRIPT}``).", ""]
+    corner = idle_corner()
     rows = [
         ["window (ns)", f"{full['start']:.3f} to {full['end']:.3f}", f"{quiet['start']:.3f} to {quiet['end']:.3f}"],
-        ["corner", "not printed", "not printed"],
+        ["corner", corner, corner],
         ["standard cells (mW)", f"{full['power']:.2f}", f"{quiet['power']:.2f}"],
         ["cell leakage (mW)", f"{full['leakage']:.2f}", f"{quiet['leakage']:.2f}"],
     ]
