@@ -10,11 +10,10 @@ on the east edge, each chain in its own row with chain 0 to the north. The
 AXI, clock, reset and top scan pins sit on the west edge at mid height.
 Positions below count from the south-west corner.
 
-Both levels pass sign-off, the partition in run r10 and the top in run r11,
-but no single build from a clean checkout has yet given both passes, so the
-block is not signed off as a whole. The figures below that come from a run
-name it, and the hand-off views are those of run r11 (top) on run r08's
-partition.
+Release 1.0 is commit 8102dee. Run r12, one ``make signoff`` of that commit
+from a clean checkout, gives SIGNOFF PASS at both levels, and the release
+bars pass on the same build. The figures below come from run r12, and the
+hand-off views are those of run r12.
 
 Ports
 -----
@@ -61,7 +60,7 @@ talk to the block against those arrivals. For example, at SS a sample
 launched by a SoC flop that is clocked with the block's registers must reach
 the ``dfe_`` pins within 360 ps of that clock edge.
 
-Flat timing of run r11, which times the top with the partitions' own
+Flat timing of run r12, which times the top with the partitions' own
 netlists and parasitics, meets setup and hold in both modes at SS and FF,
 so hold at the ``dfe_`` pins is covered with the partitions' registers in
 view.
@@ -179,12 +178,12 @@ each bump at nine points, on those three straps at the bump centre and 7 um
 above and below it. The IR figures assume all 40 bumps connected.
 
 At peak load (all four chains at full rate with capture running), sign-off's
-power check of run r11 gives 341.7 mW, so the block draws about 488 mA at
+power check of run r12 gives 341.7 mW, so the block draws about 488 mA at
 0.7 V, or 24 mA per VDD bump on average. This is an estimate (see below).
 
 The static drop limit is 3% of the supply on VDD and on VSS each, at 1.25
 times peak power, counted from the bumps inward. Drop in the package and in
-the SoC's bump supply is outside it. In run r11 the top dropped 1.51%
+the SoC's bump supply is outside it. In run r12 the top dropped 1.51%
 (VDD) and 1.77% (VSS) at peak to the worst partition against its share of
 2.0%. With the partition's own drop, the worst path from a bump to a cell
 reaches 2.19% and 2.52% at 1.25 times peak, against 3%. Our own IR script,
@@ -311,9 +310,9 @@ file                                      contents
                                           partitions and SRAMs counted in the GDS
 ========================================  ==================================================
 
-The views of record are those of run r11, the top from commit f357072 on
-the partition of run r08 (commit 0f1279d), which passed sign-off again in
-run r10.
+The views of record are those of run r12, both levels built by one
+``make signoff`` of commit 8102dee from a clean checkout; its
+``MANIFEST.txt`` names the run and the commit.
 The 40 SRAMs are the kit's ``fakeram7_256x32`` and ``fakeram_256x128``
 abstracts, which have no layout, so their cells are empty in the GDS.
 

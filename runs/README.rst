@@ -10,6 +10,12 @@ A star marks a run whose record names files that differed from the commit,
 and a plus a run of that commit with the changes that its record lists.
 r08 is ``make signoff`` from a clean checkout; its record says which commit
 each part came from. r10 and r11 built the top again on r08's partition.
+r12 is ``make signoff`` of commit 8102dee from a clean checkout, start to
+end, and the release run.
+
+Release 1.0 is commit 8102dee, from run r12: SIGNOFF PASS at both levels in
+``make signoff``, then ``signoff run --release`` passing at both levels on
+the same build (see its record for the verdict lines).
 
 RTL freeze: the RTL of both levels is frozen at commit 002dca5, the RTL of
 run r08. Later RTL changes need a reason from a report, a review or a
@@ -32,4 +38,6 @@ r08    4006d2e*  dpam_top    sign-off     0.0       0.0        +5.2 eco   0     
 r09    2dd45a6   dpam_top    timing, lay  0.0       0.0        +2.6 eco   0           0      1,401 + 57,874              `r09 <r09-top-eco.rst>`_
 r10    bd8ac55*  dpam_top    sign-off     0.0       0.0        +6.8       0           0      1,589 + 57,874              `r10 <r10-top-closure.rst>`_
 r11    f357072*  dpam_top    sign-off     0.0       0.0        +8.9       0           0      1,766 + 57,874              `r11 <r11-top-wire-length.rst>`_
+r12    8102dee   dpam_chain  sign-off     0.0       0.0        +4.1       0           0      3,232 + 2,809               `r12 <r12-make-signoff.rst>`_
+r12    8102dee   dpam_top    sign-off     0.0       0.0        +8.9       0           0      1,766 + 57,874              `r12 <r12-make-signoff.rst>`_
 =====  ========  ==========  ===========  ========  =========  =========  ==========  =====  ==========================  =====================================
