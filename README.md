@@ -17,8 +17,19 @@ levels from RTL to GDS and gave SIGNOFF PASS at `dpam_chain` (29 checks) and
 at `dpam_top` (30 checks), and every project script passed on its final
 netlists. On the same build, `signoff run signoff/NAME.toml --release`
 gave SIGNOFF PASS at both levels (29 and 30 checks), and `make handoff`
-built the hand-off set. `signoff/pending` holds no row. Later commits change
-only documents and run records.
+built the hand-off set. `signoff/pending` holds no row. The release runs'
+verdicts, on the build of run r12:
+
+```
+signoff run signoff/dpam_chain.toml --release
+SIGNOFF PASS dpam_chain: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+signoff run signoff/dpam_top.toml --release
+SIGNOFF PASS dpam_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
+Later commits change only documents, run records and the generator of
+`doc/results.rst` (`scripts/figures.py`, which now names the idle-power
+corner); nothing that `make signoff` builds or checks.
 
 **RTL freeze** is at commit 002dca5: the RTL of both levels (`rtl/`) has
 not changed since. A later RTL change needs a reason from a report, a
@@ -46,7 +57,7 @@ run r08 (partition) and run r11 (top), and its sign-off figures equal theirs.
 | AXI4-Lite delays | 800 ps in and out | constrained, sign-off sdc passes | r12 |
 | partition utilization | rectangular, 46% at start | 108.86 x 108.0 um core, 52.3% routed | r12 |
 | outline | 12,800 um2 partition, 100,000 um2 top | 12,712 um2 (113.18 x 112.32 um) and 100,000 um2 (200 x 500 um) | r12 |
-| mutants | 26 of 30 and 14 of 20 | with the gated-clock bench: 30 of 30 and 19 of 20 (partition), 29 of 30 and 19 of 20 (top); the main bench alone (the release bar) 29/14 and 27/18 | r12 |
+| mutants | 26 of 30 and 14 of 20 | with the gated-clock bench: 30 of 30 and 19 of 20 (partition), 29 of 30 and 19 of 20 (top); the main bench alone (the release runs) 29 of 30 and 15 of 20 (partition), 27 of 30 and 18 of 20 (top) | r12 |
 | top channels | at most 12 um | 8.02 um | `make size-report`, r12 |
 | static IR, partition | 0.4% at peak (its share of 3% at 1.25 x peak) | VDD 0.244%, VSS 0.238% (estimate: SRAMs at 3 mW) | r12 |
 | static IR, whole path | 3% at 1.25 x peak | sign-off's figures summed: VDD 2.19%, VSS 2.52% (top at the partition pins plus the partition, estimate; `doc/results.rst`). The project's IR script is a second model and reads about half of sign-off's top drop (0.98% against 1.88% on VDD at 1.25 x peak), because it gives the SRAMs their figure alone, feeds each bump over a 20 um square and takes lower M8 and M9 resistance; its whole path is 1.27% and 1.28% | r12, `make figures` and `make power-checks` |
