@@ -149,6 +149,22 @@ Hand-off
 IR maps from this build's sign-off folders and script folders; every figure
 there equals run r11's and r10's, as the layouts do.
 
+Worst paths
+-----------
+
+The worst path of each level and check in mode ``func``, from the run's
+sign-off reports (times in ns); every mode and corner is tabled in
+*Bangassou-DPAM results, run r12*, section Timing::
+
+    dpam_chain, setup at SS: tbl_valid (input port) to u_busy_gate.u_icg (clock gating check)
+      0.8462 data arrival time, 0.8608 data required time, 0.0146 slack (MET)
+    dpam_chain, hold at FF: u_lane0.u_convert_q.binary[6]$_SDFF_PP1_ to u_lane0.bank3_word[23]$_DFF_P_
+      0.1980 data arrival time, 0.1939 data required time, 0.0041 slack (MET)
+    dpam_top, setup at SS: dfe_sample[105] (input port) to u_chain2 (partition register)
+      1.0449 data arrival time, 1.0775 data required time, 0.0326 slack (MET)
+    dpam_top, hold at FF: u_capture.capture_count[5]$_SDFFE_PP0P_ to u_regs.command_address[6]$_DFFE_PP_
+      0.3354 data arrival time, 0.3265 data required time, 0.0089 slack (MET)
+
 What was not run
 ----------------
 
