@@ -1,5 +1,6 @@
 .DEFAULT_GOAL := help
 
+include flow/timeouts.mk
 include flow/flow.mk
 include scripts/scripts.mk
 include scripts/power.mk
@@ -20,6 +21,7 @@ help:
 	@echo "make reset-x | reset-x-bad    four-state reset simulation of the RTL, and its bad case"
 	@echo "make scan-shift | scan-shift-place | scan-shift-bad   scan shift through every chain"
 	@echo "make handoff         merged top GDS, views of both levels and manifest in build/handoff (HANDOFF_RUN=name)"
+	@echo "make stage-times     each flow stage's wall time against its time-out (stage-times-bad must fail)"
 	@echo "make handoff-bad     the hand-off check on an empty Liberty and a GDS short of one SRAM (must fail)"
 
 # Reference model and function sign-off
@@ -43,7 +45,7 @@ early: chain-place chain-abstract top-synth
 # The floorplan check must fail on the settings in tests/cases
 check-floorplan-bad: build/dpam_chain/3_place.odb
 	@if CHECK_DESIGN=dpam_chain CHECK_DB=build/dpam_chain/3_place.odb \
-	  CHECK_SETTINGS=tests/cases/check_floorplan_wrong_orientation.tcl timeout 600 \
+	  CHECK_SETTINGS=tests/cases/check_floorplan_wrong_orientation.tcl timeout $(UTILITY_TIMEOUT) \
 	  $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > build/dpam_chain/reports/check_floorplan_bad.txt 2>&1; then \
 	  echo "check_floorplan passed on wrong settings"; exit 1; \
@@ -68,6 +70,8 @@ signoff:
 	@mkdir -p build/signoff
 	-$(MAKE) -k -j3 signoff-run-chain signoff-run-top signoff-run-scripts
 	@touch build/signoff/summary.txt
+	-@python3 scripts/stage_times.py build/dpam_chain/logs build/dpam_top/logs > build/signoff/stage_times.txt; \
+	  cat build/signoff/stage_times.txt
 	@cat build/signoff/summary.txt
 	@status=0; for part in $(SIGNOFF_PARTS); do \
 	  if ! grep -q "^$$part exit " build/signoff/summary.txt; then \
@@ -89,6 +93,18 @@ signoff-run-scripts: top-final top-views
 	-$(MAKE) -j1 -k power-checks; echo "power-checks exit $$?" >> build/signoff/summary.txt
 
 .PHONY: signoff-run-chain signoff-run-top signoff-run-scripts
+
+# Each stage's wall time against its time-out (flow/timeouts.mk); fails
+# where the headroom is below 2.5. The bad case must fail.
+stage-times:
+	python3 scripts/stage_times.py build/dpam_chain/logs build/dpam_top/logs
+
+stage-times-bad:
+	@if python3 scripts/stage_times.py tests/cases/stage_times_low/dpam_chain/logs; then \
+	  echo "stage_times passed a stage with too little headroom"; exit 1; \
+	else echo "stage_times failed on too little headroom, as it must"; fi
+
+.PHONY: stage-times stage-times-bad
 .PHONY: signoff
 
 # Pictures of the routed levels for the run records, and congestion maps of
@@ -98,7 +114,7 @@ pictures:
 	$(PYTHON_EXE) scripts/layout_picture.py build/dpam_top/6_final.gds build/dpam_top/reports/route.png 800
 	@for design in dpam_chain dpam_top; do \
 	  CONG_DESIGN=$$design CONG_DB=build/$$design/4_cts.odb CONG_OUT=build/$$design/reports/congestion.csv \
-	    timeout 1200 $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit scripts/congestion_map.tcl \
+	    timeout $(UTILITY_TIMEOUT) $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit scripts/congestion_map.tcl \
 	    > build/$$design/logs/congestion_map.log 2>&1 || { tail -n 20 build/$$design/logs/congestion_map.log; exit 1; }; \
 	  python3 scripts/congestion_map.py build/$$design/reports/congestion.csv build/$$design/reports/congestion.png 400 || exit 1; \
 	done

@@ -1,7 +1,6 @@
 # Flow targets, included from the top Makefile
 
 FLOW_THREADS := 8
-FLOW_TIMEOUT := 5400
 OPENROAD := openroad
 YOSYS := yosys
 
@@ -26,9 +25,12 @@ endef
 define openroad_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@echo "$(1): $(2) $(3)"
-	@FLOW_DESIGN=$(1) $(3) timeout $(FLOW_TIMEOUT) $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash \
-	  -exit flow/stages/$(2).tcl > build/$(1)/logs/$(2)$(subst FLOW_CORNER=,_,$(3)).log 2>&1 \
-	  || { tail -n 40 build/$(1)/logs/$(2)$(subst FLOW_CORNER=,_,$(3)).log; exit 1; }
+	@start=$$(date +%s); \
+	  FLOW_DESIGN=$(1) $(3) timeout $(or $(FLOW_TIMEOUT_$(2)),$(FLOW_TIMEOUT)) $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash \
+	  -exit flow/stages/$(2).tcl > build/$(1)/logs/$(2)$(subst FLOW_CORNER=,_,$(3)).log 2>&1; \
+	  status=$$?; echo "$$(( $$(date +%s) - start )) $(or $(FLOW_TIMEOUT_$(2)),$(FLOW_TIMEOUT)) exit $$status" \
+	    > build/$(1)/logs/$(2)$(subst FLOW_CORNER=,_,$(3)).seconds; \
+	  [ $$status = 0 ] || { tail -n 40 build/$(1)/logs/$(2)$(subst FLOW_CORNER=,_,$(3)).log; exit 1; }
 	@cat build/$(1)/reports/$(2).rpt
 
 endef
@@ -43,9 +45,11 @@ build/$(2)/stamps/synth.sha: FORCE
 build/$(2)/1_synth.v: build/$(2)/stamps/synth.sha
 	@mkdir -p build/$(2)/logs build/$(2)/reports
 	@echo "$(2): synth"
-	@FLOW_DESIGN=$(2) FLOW_RTL="$(3)" FLOW_BLACK_BOXES="$(4)" timeout $(FLOW_TIMEOUT) \
-	  $(YOSYS) -q -l build/$(2)/logs/synth.log -c flow/stages/synth.tcl > /dev/null \
-	  || { tail -n 40 build/$(2)/logs/synth.log; exit 1; }
+	@start=$$$$(date +%s); \
+	  FLOW_DESIGN=$(2) FLOW_RTL="$(3)" FLOW_BLACK_BOXES="$(4)" timeout $(FLOW_TIMEOUT) \
+	  $(YOSYS) -q -l build/$(2)/logs/synth.log -c flow/stages/synth.tcl > /dev/null; \
+	  status=$$$$?; echo "$$$$(( $$$$(date +%s) - start )) $(FLOW_TIMEOUT) exit $$$$status" > build/$(2)/logs/synth.seconds; \
+	  [ $$$$status = 0 ] || { tail -n 40 build/$(2)/logs/synth.log; exit 1; }
 	@cat build/$(2)/reports/synth.rpt
 
 build/$(2)/stamps/floorplan.sha: build/$(2)/1_synth.v $(5) FORCE
@@ -106,7 +110,7 @@ build/$(2)/stamps/gds.sha: $$($(2)_final) FORCE
 	$$(call stamp,$$@,flow/lib/gds_stubs.py build/$(2)/6_final.def)
 
 build/$(2)/stamps/gds.done: build/$(2)/stamps/gds.sha build/$(2)/6_final.gds
-	@timeout 1200 $$(PYTHON_EXE) flow/lib/gds_stubs.py --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	@timeout $(UTILITY_TIMEOUT) $$(PYTHON_EXE) flow/lib/gds_stubs.py --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --def build/$(2)/6_final.def --gds build/$(2)/6_final.gds
 	@touch $$@
 
@@ -131,7 +135,7 @@ $(1)-final: build/$(2)/stamps/gds.done
 $(1)-views: $$($(2)_views)
 
 $(1)-check: build/$(2)/3_place.odb
-	@CHECK_DESIGN=$(2) CHECK_DB=build/$(2)/3_place.odb timeout 600 $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash \
+	@CHECK_DESIGN=$(2) CHECK_DB=build/$(2)/3_place.odb timeout $(UTILITY_TIMEOUT) $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash \
 	  -exit scripts/check_floorplan.tcl
 
 $(1)-clean:

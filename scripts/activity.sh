@@ -7,7 +7,7 @@ out=$2
 mkdir -p "$out"
 
 # Whole run first: the bench must pass on the netlists and name its windows
-timeout 1800 "$simulation" +test=workload +period_ns=0.8888 > "$out/workload.log" 2>&1 || true
+timeout "${ACTIVITY_TIMEOUT:-3600}" "$simulation" +test=workload +period_ns=0.8888 > "$out/workload.log" 2>&1 || true
 if [ "$(grep -c '^BENCH PASS' "$out/workload.log")" != 1 ] || grep -q 'BENCH FAIL' "$out/workload.log"; then
   echo "the workload run on the netlists failed, see $out/workload.log"
   tail -n 20 "$out/workload.log"
@@ -26,7 +26,7 @@ for window in full idle; do
     echo "the workload run printed no $window window"
     exit 1
   fi
-  timeout 1800 "$simulation" +test=workload +activity_file="$out/$window.raw.saif" \
+  timeout "${ACTIVITY_TIMEOUT:-3600}" "$simulation" +test=workload +activity_file="$out/$window.raw.saif" \
     +activity_from_ns="$from" +activity_to_ns="$to" +period_ns=0.8888 > "$out/$window.log" 2>&1
   python3 scripts/saif_window.py "$out/$window.raw.saif" "$out/$window.saif" "$from" "$to"
   rm "$out/$window.raw.saif"

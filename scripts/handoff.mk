@@ -2,7 +2,6 @@
 # The targets read the build as it is and never rebuild it.
 
 HANDOFF_RUN ?= local
-HANDOFF_TIMEOUT := 1800
 
 # NAME=SOURCE of every file but the merged GDS
 handoff_files := $(foreach level,dpam_chain dpam_top, \

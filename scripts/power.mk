@@ -1,7 +1,6 @@
 # Activity, idle power, IR drop, size and flat timing of both levels
 
 POWER_THREADS := 4
-POWER_TIMEOUT := 3600
 OPENROAD ?= openroad
 STA ?= sta
 VERILATOR ?= verilator
@@ -67,7 +66,7 @@ endef
 # Gate-level simulation of the top netlist with the partition netlist
 build/power/cells.v: scripts/cell_models.py
 	@mkdir -p $(dir $@)
-	@timeout 600 python3 scripts/cell_models.py $@ $(power_cell_libs)
+	@timeout $(UTILITY_TIMEOUT) python3 scripts/cell_models.py $@ $(power_cell_libs)
 
 $(power_out)/stamps/simulation.sha: FORCE
 	$(call power_stamp,$@,$(POWER_TOP_NETLIST) $(POWER_CHAIN_NETLIST) tb/dpam_tb.sv scripts/activity_window.v)
@@ -117,7 +116,7 @@ ir-drop: $(power_activity)
 # $(call size_report,DESIGN,OUT)
 size_report = SIZE_DESIGN=$(1) SIZE_DB=$(POWER_$(if $(filter dpam_top,$(1)),TOP,CHAIN)_DB) SIZE_OUT=$(2) \
   SIZE_PARTITION=$(size_out)/dpam_chain.txt \
-  timeout 600 $(OPENROAD) -threads $(POWER_THREADS) -no_init -no_splash -exit scripts/size_report.tcl
+  timeout $(UTILITY_TIMEOUT) $(OPENROAD) -threads $(POWER_THREADS) -no_init -no_splash -exit scripts/size_report.tcl
 
 size-report:
 	@mkdir -p $(size_out)
@@ -179,7 +178,7 @@ power-place-views:
 	@mkdir -p build/power/views
 	@for design in dpam_chain dpam_top; do \
 	  VIEWS_DESIGN=$$design VIEWS_DB=build/$$design/3_place.odb VIEWS_OUT=build/power/views \
-	    timeout 1200 $(OPENROAD) -threads $(POWER_THREADS) -no_init -no_splash -exit scripts/placement_views.tcl \
+	    timeout $(UTILITY_TIMEOUT) $(OPENROAD) -threads $(POWER_THREADS) -no_init -no_splash -exit scripts/placement_views.tcl \
 	    > build/power/views/$$design.log 2>&1 || { tail -n 20 build/power/views/$$design.log; exit 1; }; \
 	  tail -n 1 build/power/views/$$design.log; \
 	done

@@ -1,6 +1,5 @@
 # Project checks outside sign-off: scan shift and four-state reset simulations
 
-SIM_TIMEOUT := 900
 asap7_verilog = $(FLOW_HOME)/platforms/asap7/verilog
 
 # Scan shift simulation of every chain, on the final netlists unless told
@@ -26,7 +25,7 @@ endef
 # $(call place_netlist,DESIGN): netlist of the placed database
 define place_netlist
 	@mkdir -p build/scan
-	echo "read_db build/$(1)/3_place.odb; write_verilog build/scan/$(1)_3_place.v" | timeout 600 \
+	echo "read_db build/$(1)/3_place.odb; write_verilog build/scan/$(1)_3_place.v" | timeout $(UTILITY_TIMEOUT) \
 	  $(OPENROAD) -threads 2 -no_init -no_splash -exit > build/scan/$(1)_3_place.log 2>&1 \
 	  || { cat build/scan/$(1)_3_place.log; exit 1; }
 	@test -s build/scan/$(1)_3_place.v

@@ -1,5 +1,9 @@
 include = "signoff/dpam_chain.limits.toml"
 design = "designs/dpam_chain.json"
+# Patience multiplies each tool's time-out (the command gives its DRC run
+# 90 minutes and most other tools 60). The slowest tool on record at this
+# level is the DRC run, 1,441 s (the resumed 1.0 build): at 2 it has 180 min,
+# a headroom of 7.5, above the flow's factor of 3 (flow/timeouts.mk).
 patience = 2
 
 [files]

@@ -1,5 +1,10 @@
 include = "signoff/dpam_top.limits.toml"
 design = "designs/dpam_top.json"
+# Patience multiplies each tool's time-out (the command gives its DRC run
+# 90 minutes and most other tools 60). The slowest tool on record at this
+# level is the DRC run, 3,822 s (the resumed 1.0 build): at 4 it has 360 min,
+# a headroom of 5.7; the IR run (1,645 s) has 240 min, 8.8. Both are above
+# the flow's factor of 3 (flow/timeouts.mk).
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
 

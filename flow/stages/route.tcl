@@ -57,7 +57,13 @@ if {$antennas > 0} {
 }
 
 set drc_file build/$design/reports/route_drc.rpt
-detailed_route -output_drc $drc_file -verbose 1
+# The router's markers after each of its iterations, for the run records:
+# which violations it meets first and which stay longest (reports only)
+file mkdir build/$design/reports/route_drc_iterations
+detailed_route -output_drc $drc_file -verbose 1 -drc_report_iter_step 1
+foreach report [glob -nocomplain $drc_file-*] {
+  file rename -force $report build/$design/reports/route_drc_iterations/[file tail $report]
+}
 
 # Nets left with markers (seen at the banks' M4 pins) are routed again from
 # their guides, with every other wire in place
