@@ -6,6 +6,7 @@ include scripts/scripts.mk
 include scripts/power.mk
 include scripts/handoff.mk
 include scripts/tables.mk
+include flow/eco.mk
 
 SIGNOFF_CORES := 4
 PYTHON_EXE ?= /opt/eda/bin/python3

@@ -152,7 +152,7 @@ address            name        access  fields
 0x0008             STATUS      RO      [3:0] ACTIVE, [4] COPY_BUSY, [11:8] COPY_TARGETS,
                                        [16] CAP_ACTIVE, [17] CAP_DONE
 0x000C             COPY        RW      [3:0] TARGETS
-0x0010             CAP_CTRL    RW      [1:0] SELECT, [8] ARM
+0x0010             CAP_CTRL    RW      [1:0] SELECT, [6:4] DECIMATE, [8] ARM
 0x0014             CAP_STATUS  RO      [10:0] COUNT, [16] CAP_ACTIVE, [17] CAP_DONE
 0x0018             IRQ_STATUS  W1C     [0] COPY_DONE, [1] CAP_DONE
 0x001C             IRQ_ENABLE  RW      [0] COPY_DONE, [1] CAP_DONE
@@ -213,24 +213,38 @@ chains, and a stopped chain cannot be started while it is a target.
 CAP_CTRL and CAP_STATUS
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-SELECT names the chain to record. A write with ARM = 1 while no capture is
-active starts one on chain SELECT: COUNT and CAP_DONE clear and CAP_ACTIVE
-is set. The write takes effect at most 24 cycles after its response, and
-the capture records the first 1,024 sample pairs that the selected
-chain accepts after the write takes effect, one entry per accepted pair, in
-entry 0 upwards. After entry 1023 CAP_ACTIVE falls and CAP_DONE and
-IRQ_STATUS.CAP_DONE are set.
+SELECT names the chain to record and DECIMATE sets how many of its sample
+pairs are kept. A write with ARM = 1 while no capture is active starts one on
+chain SELECT: COUNT and CAP_DONE clear and CAP_ACTIVE is set. The write takes
+effect at most 24 cycles after its response. The pairs that the selected
+chain accepts after that are numbered from 0, and a capture armed with
+DECIMATE = d records pairs 0, 2^d, 2 x 2^d and so on, one entry per recorded
+pair, in entry 0 upwards. After entry 1023 CAP_ACTIVE falls and CAP_DONE and
+IRQ_STATUS.CAP_DONE are set. Only accepted pairs are numbered, so the
+spacing in cycles depends on the chain's traffic. With DECIMATE = 0 every
+accepted pair is recorded.
+
+The capture takes its own copy of DECIMATE when the arm takes effect, at the
+same time as COUNT clears, and keeps it to the end. A capture therefore uses
+the DECIMATE of the write that armed it, whatever later writes carry.
 
 While a capture is active, a write with ARM = 0 stops it (COUNT keeps the
 entries written, CAP_DONE stays 0), and a write with ARM = 1 is refused.
-Every accepted write sets SELECT.
-While none is active, a write with ARM = 0 only sets SELECT. Reading
-CAP_CTRL returns SELECT and, as ARM, CAP_ACTIVE.
+Every accepted write sets SELECT and DECIMATE, and a refused write changes
+neither, so the DECIMATE of a stopping write applies only to the next
+capture. While none is active, a write with ARM = 0 only sets SELECT and
+DECIMATE. Reading CAP_CTRL returns SELECT, DECIMATE and, as ARM,
+CAP_ACTIVE. DECIMATE resets to 0 with ``rst_n``, like SELECT.
 
 A capture of a stopped chain stays active, with COUNT at 0, until that chain
-runs or the capture is stopped.
+runs or the capture is stopped. The pair count does not advance while the
+chain is stopped.
 
 COUNT is the number of entries written so far.
+
+DECIMATE exists from release 1.1. On the release 1.0 top, bits [6:4] of
+CAP_CTRL read 0 and ignore writes, and every capture records every accepted
+pair.
 
 IRQ_STATUS and IRQ_ENABLE
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,9 +279,13 @@ bits        content
             cycle on the ports, modulo 65,536
 ==========  =================================================================
 
-The stamps of two entries differ by exactly the number of cycles between
-their samples on the ports. Reads of the window are refused while a capture
-is active. Entries at and above COUNT hold older data.
+The stamps of two entries differ, modulo 65,536, by the number of cycles
+between their samples on the ports. A capture can span more than 65,536
+cycles (130,944 at DECIMATE = 7 and full rate), so stamps can only be
+unwrapped between consecutive entries, where the gap is known to be less
+than 65,536 cycles, and two entries far apart can carry the same stamp.
+Reads of the window are refused while a capture is active. A capture writes
+only entries below COUNT, so entries at and above COUNT hold older data.
 
 AXI4-Lite behaviour
 -------------------

@@ -1,0 +1,84 @@
+{
+  "top": "dpam_top",
+  "files": [
+    "build/eco/src/rtl/dpam_top*.v",
+    "build/eco/src/rtl/dpam_chain*.v",
+    "build/eco/src/rtl/dpam_clock_gate.v",
+    "build/eco/src/rtl/dpam_sync.v",
+    "build/eco/src/rtl/dpam_sram_256x32.v",
+    "build/eco/src/rtl/dpam_sram_256x128.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.7776,
+      "target_ns": 1.7776
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dpam_tb",
+    "files": [
+      "build/eco/src/tb/dpam_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=vectors",
+      "+test=edges",
+      "+test=copy",
+      "+test=stop",
+      "+test=capture",
+      "+test=clk_reset",
+      "+test=axi_reset",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=decimate",
+      "+test=decimate_stop"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dpam_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "dpam_chain"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dpam_top/setup.tcl",
+    "sdc": [
+      "constraints/dpam_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_chain_gsps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
