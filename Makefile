@@ -95,6 +95,24 @@ signoff-run-scripts: top-final top-views
 
 .PHONY: signoff-run-chain signoff-run-top signoff-run-scripts
 
+# Whole-path static IR at 1.25 times peak from sign-off's worst drop at
+# each level; the bad case (a top over its own share) must fail
+IR_TOTAL_CHAIN ?= build/signoff/dpam_chain/report.json
+IR_TOTAL_TOP ?= build/signoff/dpam_top/report.json
+
+ir-total:
+	python3 scripts/ir_total.py $(IR_TOTAL_CHAIN) $(IR_TOTAL_TOP)
+
+ir-total-bad:
+	@if python3 scripts/ir_total.py tests/cases/ir_total/chain_at_limit.json tests/cases/ir_total/top_over.json \
+	  > build/ir_total_bad.log 2>&1; then \
+	  cat build/ir_total_bad.log; echo "ir_total passed a top over its share"; exit 1; \
+	elif grep -q "^IR TOTAL FAIL: VDD 3.250% over 3.0%" build/ir_total_bad.log; then \
+	  grep "IR TOTAL FAIL" build/ir_total_bad.log; echo "ir_total failed on a top over its share, as it must"; \
+	else cat build/ir_total_bad.log; exit 1; fi
+
+.PHONY: ir-total ir-total-bad
+
 # Each stage's wall time against its time-out (flow/timeouts.mk); fails
 # where the headroom is below 2.5. The bad case must fail.
 stage-times:

@@ -135,3 +135,21 @@ eco-final: build/eco/stamps/gds.done
 eco-views: $(eco_views)
 
 .PHONY: eco-synth eco-diff eco-patch eco-repair eco-final eco-views
+
+# The diff must refuse what the patch cannot carry: a removed register
+eco-diff-bad:
+	@mkdir -p build/eco/bad
+	@for case in released patched_removed_register; do \
+	  ECO_PARTITION=rtl/dpam_chain.v ECO_NETLIST=tests/cases/eco_diff/$$case.v ECO_JSON=build/eco/bad/$$case.json \
+	    timeout $(UTILITY_TIMEOUT) $(YOSYS) -q -c flow/eco/netlist_json.tcl || exit 1; \
+	done
+	@if ECO_LIBERTY="$(eco_liberty)" python3 flow/eco/eco_diff.py build/eco/bad/released.json \
+	  build/eco/bad/patched_removed_register.json build/eco/bad/patch.txt build/eco/bad/diff.rpt > build/eco/bad/diff.log 2>&1; then \
+	  cat build/eco/bad/diff.log; echo "the ECO diff passed a removed register"; exit 1; \
+	elif grep -q "^ECO DIFF FAIL: removed register second_reg" build/eco/bad/diff.log; then \
+	  grep "^ECO DIFF FAIL" build/eco/bad/diff.log; echo "the ECO diff failed on a removed register, as it must"; \
+	else \
+	  cat build/eco/bad/diff.log; exit 1; \
+	fi
+
+.PHONY: eco-diff-bad

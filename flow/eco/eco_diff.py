@@ -219,7 +219,9 @@ def functional_filter(old, new, labels, old_ends, new_ends, folder):
             out.writelines(f"  output end{index};\n" for index in range(len(labels)))
             out.writelines(f"  wire {wire};\n" for wire in sorted(wires))
             out.write("\n".join(body) + "\nendmodule\n")
-    libraries = os.environ["ECO_LIBERTY"].split()
+    libraries = os.environ.get("ECO_LIBERTY", "").split()
+    if not libraries:
+        raise SystemExit("ECO_LIBERTY names no cell library")
     script = [f"read_liberty -ignore_miss_func {lib}" for lib in libraries]
     script += ["read_verilog cones.v", "hierarchy -check", "flatten", "opt_clean",
                "equiv_make gold gate equiv", "hierarchy -top equiv", "equiv_simple", "equiv_status"]
@@ -261,7 +263,7 @@ def main():
     # New cells: the patched cones of the changed endpoints
     cells = set()
     for label in changed:
-        if label in clock_pins:
+        if label in clock_pins or label.startswith("port:"):
             continue
         new.cone(new_ends[label][3], cells)
 
@@ -299,7 +301,7 @@ def main():
             elif cell["port_directions"][pin] == "output":
                 lines.append(f"connect {name} {pin} net eco_net_{bits[0]}")
     for label in changed:
-        if label in clock_pins:
+        if label in clock_pins or label.startswith("port:"):
             continue
         key = label.rsplit("/", 1)[0]
         if key in added:
