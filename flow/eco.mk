@@ -153,3 +153,26 @@ eco-diff-bad:
 	fi
 
 .PHONY: eco-diff-bad
+
+# Four-state reset simulation of the patched RTL
+reset-x-eco: $(eco_src)/done
+	$(call reset_x_run,build/reset-eco,$$(ls $(eco_src)/rtl/*.v))
+	@cat build/reset-eco/simulation.log
+	@grep -q "^exit 0" build/reset-eco/simulation.log && grep -q "^RESET X PASS" build/reset-eco/simulation.log
+
+.PHONY: reset-x-eco
+
+# Sign-off of the ECO top and the project's scripts on its netlist
+eco_scripts := SCAN_TOP_NETLIST=build/eco/dpam_top/6_final.v SCAN_TOP_REPORT=build/eco/dpam_top/reports/scan_chains.txt
+eco_power := POWER_STAGE=eco POWER_TOP_DB=build/eco/dpam_top/6_final.odb POWER_TOP_NETLIST=build/eco/dpam_top/6_final.v \
+  POWER_TOP_SPEF=build/eco/dpam_top/6_final_%.spef POWER_BENCH=$(eco_src)/tb/dpam_tb.sv
+
+eco: eco-views
+
+scan-shift-eco: build/eco/dpam_top/6_final.v
+	$(MAKE) --no-print-directory scan-shift-top $(eco_scripts)
+
+power-checks-eco: build/eco/dpam_top/6_final.v $(eco_src)/done
+	$(MAKE) --no-print-directory -k power-checks $(eco_power)
+
+.PHONY: eco scan-shift-eco power-checks-eco

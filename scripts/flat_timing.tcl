@@ -79,6 +79,31 @@ foreach {check side} {setup max hold min} {
     > $out/${corner}_${mode}_$check.rpt
 }
 
+# Mean clk arrival at the top's registers, the partitions' and all of them.
+# The top's SDC lowers the minimum input delays on clk by the first mean
+# minus the last where the partitions are blocks (doc/budgets.rst).
+if {$mode eq "func"} {
+  set sums [dict create top 0.0 partition 0.0 all 0.0]
+  set counts [dict create top 0 partition 0 all 0]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set time [lindex [dict values $corners] 0]
+    set group [expr {[string match u_chain* [sta::get_full_name $pin]] ? "partition" : "top"}]
+    foreach key [list $group all] {
+      dict set sums $key [expr {[dict get $sums $key] + $time}]
+      dict incr counts $key
+    }
+  }
+  foreach key {top partition all} {
+    if {![dict get $counts $key]} {
+      puts "ERROR: no $key register on clk"
+      exit 1
+    }
+    set mean($key) [sta::time_sta_ui [expr {[dict get $sums $key] / [dict get $counts $key]}]]
+    puts [format "FIGURE flat_%s_clk_mean_arrival_%s_ps %.1f (%d registers)" $corner $key $mean($key) [dict get $counts $key]]
+  }
+  puts [format "FIGURE flat_%s_clk_partition_offset_ps %.1f" $corner [expr {$mean(top) - $mean(all)}]]
+}
+
 if {$failed} {
   puts "flat timing $corner $mode FAIL"
   exit 1

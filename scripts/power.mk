@@ -15,6 +15,7 @@ POWER_CHAIN_NETLIST ?= build/dpam_chain/6_final.v
 POWER_TOP_SPEF ?= build/dpam_top/6_final_%.spef
 POWER_CHAIN_SPEF ?= build/dpam_chain/6_final_%.spef
 FLAT_IDEAL_CLOCKS ?= 0
+POWER_BENCH ?= tb/dpam_tb.sv
 
 power_out := build/power/$(POWER_STAGE)
 ir_out := build/ir/$(POWER_STAGE)
@@ -69,7 +70,7 @@ build/power/cells.v: scripts/cell_models.py
 	@timeout $(UTILITY_TIMEOUT) python3 scripts/cell_models.py $@ $(power_cell_libs)
 
 $(power_out)/stamps/simulation.sha: FORCE
-	$(call power_stamp,$@,$(POWER_TOP_NETLIST) $(POWER_CHAIN_NETLIST) tb/dpam_tb.sv scripts/activity_window.v)
+	$(call power_stamp,$@,$(POWER_TOP_NETLIST) $(POWER_CHAIN_NETLIST) $(POWER_BENCH) scripts/activity_window.v)
 
 $(power_simulation): $(power_out)/stamps/simulation.sha build/power/cells.v
 	@echo "power: building the gate-level simulation in $(dir $@)"
@@ -79,7 +80,7 @@ $(power_simulation): $(power_out)/stamps/simulation.sha build/power/cells.v
 	  --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-ZERODLY --x-assign fast --x-initial fast --top-module activity_bench \
 	  -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(dir $@) -o $(notdir $@) \
-	  build/power/cells.v $(POWER_TOP_NETLIST) $(POWER_CHAIN_NETLIST) tb/dpam_tb.sv scripts/activity_window.v \
+	  build/power/cells.v $(POWER_TOP_NETLIST) $(POWER_CHAIN_NETLIST) $(POWER_BENCH) scripts/activity_window.v \
 	  > $(power_out)/simulation.log 2>&1 || { tail -n 20 $(power_out)/simulation.log; exit 1; }
 
 $(power_activity) &: $(power_simulation) scripts/activity.sh scripts/saif_window.py

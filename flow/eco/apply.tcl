@@ -324,6 +324,34 @@ while {[gets $scan_in line] >= 0} {
 }
 close $scan_in
 
+proc eco_is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc eco_scan_sink {net before out_port {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ne $before} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![eco_is_buffer [$iterm getInst]]} continue
+    set output [[$iterm getInst] findITerm Y]
+    set next_net [$output getNet]
+    if {$next_net eq "NULL"} continue
+    if {[lsearch -exact [$next_net getBTerms] $out_port] >= 0} {
+      return $iterm
+    }
+    if {$depth < 12} {
+      set found [eco_scan_sink $next_net $before $out_port [expr {$depth + 1}]]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
 proc eco_chain_of {inst chains} {
   set clocks [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks]
   set names [lsort -unique [lmap clock $clocks {get_name $clock}]]
@@ -354,30 +382,15 @@ foreach inst $registers {
   set before [$block findInst [lindex $order $best]]
   set link [[$before findITerm QN] getNet]
 
-  # The stage after it, or the scan output's sink
-  set next NULL
-  foreach iterm [$link getITerms] {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ne $before} {
-      set next $iterm
-    }
-  }
+  # The pin that the stage's scan data reaches next, through any hold
+  # buffers: the next stage's SI, or the scan output's port buffer. The new
+  # register goes just ahead of that pin, behind the buffers.
+  set out_port [$block findBTerm [lindex [dict get $chains $id] 2]]
+  set next [eco_scan_sink $link $before $out_port]
   if {$next eq "NULL"} {
-    if {$best != [llength $order] - 1} {
-      error "ECO: chain $id breaks after [$before getName]"
-    }
-    set bterm [$block findBTerm [lindex [dict get $chains $id] 2]]
-    foreach iterm [$link getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set port_net [[[$iterm getInst] findITerm Y] getNet]
-        if {$port_net ne "NULL" && [lsearch -exact [$port_net getBTerms] $bterm] >= 0} {
-          set next $iterm
-        }
-      }
-    }
-    if {$next eq "NULL"} {
-      error "ECO: no scan output sink after [$before getName]"
-    }
+    error "ECO: chain $id breaks after [$before getName]"
   }
+  set link [$next getNet]
   set output [[$inst findITerm QN] getNet]
   if {$output eq "NULL"} {
     set output [odb::dbNet_create $block [$inst getName]_scan]
