@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who took no part in
 it and who worked concrete cases through it. Rows R1 to R11 are the findings
 of that review, and rows C1 to C5 those of a second review of the stop, copy,
 reset and clocking rules. Each fix is in the plan,
-and C1 to C5 are settled there as part of the specification.
+and C1 to C5 are settled there as part of the specification. Rows E1 to E6
+cover capture decimation, the release 1.1 change made as an ECO of the
+released top (see "Capture decimation" below).
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +178,87 @@ and C1 to C5 are settled there as part of the specification.
      - the functional constraints and sign-off timing
      - covered: in the constraints, and sign-off slack passes in both modes
        at every corner at both levels (run r08)
+
+Capture decimation
+------------------
+
+The change to CAP_CTRL was reviewed as first written against the released
+interface specification and RTL. Rows E1 to E5 are that review's findings.
+Row E6 was found by the testbench of the change, which was written from the
+interface specification, and is a defect of release 1.0 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run that covers it
+     - status
+   * - E1
+     - A capture armed with DECIMATE = 1 is stopped by the usual write of 0.
+       The register file takes the new DECIMATE at once, while the capture
+       still records for one more cycle, so that cycle's pair is recorded
+       whatever its number.
+     - high
+     - The capture keeps its own copy of DECIMATE, loaded when the arm takes
+       effect, with the COUNT clear. A stopping write's DECIMATE applies to
+       the next capture.
+     - ``+test=decimate_stop``: four d = 1 captures at full rate stopped on
+       alternating pair parity, every entry below COUNT checked
+     - covered: passes
+   * - E2
+     - A patch made only from the changed registers' cones leaves the old
+       record term on the capture SRAM enables, which are macro pins. At
+       d = 1 pair 1 is then written at address COUNT and overwritten by pair
+       2, and equivalence fails.
+     - medium
+     - The ECO finds every changed endpoint: registers, SRAM and partition
+       input pins, clock gate enables and output ports. The four capture
+       SRAMs' ``ce_in`` pins are among its 48 changed endpoints.
+     - sign-off equiv at ``dpam_top-eco``; ``+test=decimate_stop`` reads
+       the entries at and above COUNT after each stop
+     - bench: passes; equiv: with the release 1.1 run
+   * - E3
+     - At d = 7 and full rate a capture spans 130,944 cycles, so the 16-bit
+       stamp wraps and two entries can carry the same stamp.
+     - low
+     - The interface specification gives stamp differences modulo 65,536 and
+       unwraps them only between consecutive entries.
+     - ``+test=decimate``: entries at d = 3 to 7, stamps checked between
+       neighbours; ``+test=decimate_stop`` checks a wrap across a stopped
+       chain
+     - covered: passes
+   * - E4
+     - The scan shift script takes chain lengths and inversions from the
+       released scan report, so new scan flops on chain 16 or 17 would be
+       checked against the wrong chain.
+     - medium
+     - The ECO writes its own scan report for its netlist, and make passes
+       it to the scan shift script.
+     - ``make scan-shift-eco``
+     - with the release 1.1 run
+   * - E5
+     - New flops on the capture clock placed away from the existing leaves
+       repeat the clock-pin slew miss of run r09. Resizing for slew can move
+       a start cell when it is legalized.
+     - medium
+     - New flops join the nearest existing leaf of their clock and are moved
+       beside its buffer if it lies over 40 um away. Start cells are locked
+       while the new cells are legalized, and slew is repaired by buffering.
+     - sign-off clocks and frozen at ``dpam_top-eco``
+     - with the release 1.1 run
+   * - E6
+     - A pair that leaves the capture's delay line in the cycle in which a
+       stop takes effect is written to entry COUNT, which COUNT does not
+       count, so an entry at COUNT no longer holds older data. This happens
+       at every DECIMATE, and in release 1.0.
+     - medium
+     - The stop clears the capture's take flag, so no SRAM write happens in
+       the stop cycle. Release 1.1 therefore differs from 1.0 at DECIMATE = 0
+       in that one write. Release 1.0 keeps the defect (see the interface
+       specification).
+     - ``+test=decimate_stop``, at d = 0 and d = 1
+     - covered: passes on the patched RTL, fails on the 1.0 RTL

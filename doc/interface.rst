@@ -244,7 +244,9 @@ COUNT is the number of entries written so far.
 
 DECIMATE exists from release 1.1. On the release 1.0 top, bits [6:4] of
 CAP_CTRL read 0 and ignore writes, and every capture records every accepted
-pair.
+pair. The release 1.0 top also writes entry COUNT when a stop takes effect
+in the cycle in which an accepted pair leaves the capture's delay line, so
+after a stop on 1.0 that entry can hold the stopped capture's data.
 
 IRQ_STATUS and IRQ_ENABLE
 ~~~~~~~~~~~~~~~~~~~~~~~~~
