@@ -64,13 +64,15 @@ check-floorplan-bad: build/dpam_chain/3_place.odb
 # run beside the partition's tree and routing, the partition's sign-off beside
 # the top's tree and routing, and the project's scripts beside the top's
 # sign-off. Each OpenROAD stage keeps its pinned thread count.
-SIGNOFF_PARTS := dpam_chain dpam_top scan-shift reset-x power-checks
+SIGNOFF_PARTS := dpam_chain dpam_top scan-shift reset-x power-checks ir-total
 
 signoff:
 	@rm -f build/signoff/summary.txt
 	@mkdir -p build/signoff
 	-$(MAKE) -k -j3 signoff-run-chain signoff-run-top signoff-run-scripts
 	@touch build/signoff/summary.txt
+	-@if grep -q "^dpam_chain exit" build/signoff/summary.txt && grep -q "^dpam_top exit" build/signoff/summary.txt; then \
+	  $(MAKE) --no-print-directory ir-total; echo "ir-total exit $$?" >> build/signoff/summary.txt; fi
 	-@python3 scripts/stage_times.py build/dpam_chain/logs build/dpam_top/logs > build/signoff/stage_times.txt; \
 	  cat build/signoff/stage_times.txt
 	@cat build/signoff/summary.txt

@@ -1,4 +1,4 @@
-# Activity, idle power, IR drop, size and flat timing of both levels
+# Activity, idle power, size and flat timing of both levels
 
 POWER_THREADS := 4
 OPENROAD ?= openroad
@@ -18,7 +18,6 @@ FLAT_IDEAL_CLOCKS ?= 0
 POWER_BENCH ?= tb/dpam_tb.sv
 
 power_out := build/power/$(POWER_STAGE)
-ir_out := build/ir/$(POWER_STAGE)
 size_out := build/size/$(POWER_STAGE)
 flat_out := build/flat/$(POWER_STAGE)
 power_simulation := $(power_out)/simulation/activity_bench
@@ -97,22 +96,6 @@ idle-power: $(power_activity)
 	  POWER_OUT=$(power_out) timeout $(POWER_TIMEOUT) $(STA) -no_init -exit scripts/idle_power.tcl,$(power_out)/idle_power.log); \
 	exit $$status
 
-# IR drop at 1.25 times peak: the partition first, whose power and drop the
-# top takes. Both run, and the target fails if either does.
-# $(call ir_drop,DESIGN,SAIF,OUT)
-ir_drop = IR_DESIGN=$(1) IR_DB=$(POWER_$(if $(filter dpam_top,$(1)),TOP,CHAIN)_DB) \
-  IR_SPEF=$(subst %,typical,$(POWER_$(if $(filter dpam_top,$(1)),TOP,CHAIN)_SPEF)) \
-  IR_SAIF=$(2) IR_OUT=$(3) IR_PARTITION=$(3)/dpam_chain/results.txt \
-  timeout $(POWER_TIMEOUT) $(OPENROAD) -threads $(POWER_THREADS) -no_init -no_splash -exit scripts/ir_drop.tcl
-
-ir-drop: $(power_activity)
-	@mkdir -p $(ir_out)
-	@rm -f $(ir_out)/dpam_chain/results.txt $(ir_out)/dpam_top/results.txt
-	@status=0; \
-	$(call power_step,$(call ir_drop,dpam_chain,$(power_out)/activity/full.saif,$(ir_out)),$(ir_out)/dpam_chain.log); \
-	$(call power_step,$(call ir_drop,dpam_top,$(power_out)/activity/full.saif,$(ir_out)),$(ir_out)/dpam_top.log); \
-	exit $$status
-
 # Cell counts, SLVT share, utilization and channels, the partition first
 # $(call size_report,DESIGN,OUT)
 size_report = SIZE_DESIGN=$(1) SIZE_DB=$(POWER_$(if $(filter dpam_top,$(1)),TOP,CHAIN)_DB) SIZE_OUT=$(2) \
@@ -143,10 +126,10 @@ flat-timing:
 	exit $$status
 
 # All checks; make -k runs the rest after a failure
-power-checks: idle-power ir-drop size-report flat-timing
+power-checks: idle-power size-report flat-timing
 
 # Every check on a bad input, where it must fail
-power-checks-bad: idle-power-bad ir-drop-bad size-report-bad flat-timing-bad
+power-checks-bad: idle-power-bad size-report-bad flat-timing-bad
 
 # The idle window taken from the full-load run, as if no clock gate closed
 idle-power-bad: $(power_activity)
@@ -155,12 +138,6 @@ idle-power-bad: $(power_activity)
 	  POWER_CHAIN_SPEF=$(subst %,typical,$(POWER_CHAIN_SPEF)) POWER_FULL_SAIF=$(power_out)/activity/full.saif \
 	  POWER_IDLE_SAIF=$(power_out)/activity/full.saif POWER_OUT=$(power_out)/bad \
 	  timeout $(POWER_TIMEOUT) $(STA) -no_init -exit scripts/idle_power.tcl,idle power FAIL)
-
-# Activity of a testbench scope that holds none of the design
-ir_bad_saif := tests/cases/ir_drop_foreign_scope.saif
-
-ir-drop-bad:
-	$(call power_expect_fail,ir-drop,$(call ir_drop,dpam_chain,$(ir_bad_saif),$(power_out)/bad),ERROR: only 0.0% of the pins)
 
 # A channel limit of 6 um, under the 8 um channels of the floorplan. The
 # partition's counts come first, whatever its own result.
@@ -192,5 +169,5 @@ power-place-bad: power-place-views
 
 FORCE:
 
-.PHONY: activity idle-power ir-drop size-report flat-timing power-checks power-checks-bad idle-power-bad ir-drop-bad \
+.PHONY: activity idle-power size-report flat-timing power-checks power-checks-bad idle-power-bad \
   size-report-bad flat-timing-bad power-place-views power-place power-place-bad

@@ -5,7 +5,6 @@
 FIGURES_CHAIN ?= build/signoff/dpam_chain
 FIGURES_TOP ?= build/signoff/dpam_top
 FIGURES_POWER ?= build/power/final
-FIGURES_IR ?= build/ir/final
 FIGURES_FLAT ?= build/flat/final
 FIGURES_RESULTS ?= doc/results.rst
 FIGURES_IMAGES ?= doc/images
@@ -14,7 +13,7 @@ COMMIT ?= $(shell git rev-parse --short HEAD)
 
 # $(call figures_run,RUN,CHAIN,POWER,RESULTS,IMAGES)
 figures_run = $(PYTHON_EXE) scripts/figures.py --run "$(1)" --commit "$(COMMIT)" \
-  --chain $(2) --top $(FIGURES_TOP) --power $(3) --ir $(FIGURES_IR) --flat $(FIGURES_FLAT) \
+  --chain $(2) --top $(FIGURES_TOP) --power $(3) --flat $(FIGURES_FLAT) \
   --results $(4) --images $(5)
 
 figures:
