@@ -88,6 +88,29 @@ the partitions' netlists and needs no offset. The flow repairs hold with the
 slow and fast corners loaded together and takes the FF figure, since hold
 binds there.
 
+The release layout no longer has r09's trees. Run r10 split the wide
+capture leaves and run r11 kept every top wire under 80 um, and both moved
+the top's registers later. The flat timing script prints the three means
+(``FIGURE flat_CORNER_clk_mean_arrival_*``), and on the release 1.0 layout
+(run r13, the same databases as run r12) they are:
+
+======  ===================  =====================  ======================  ==========
+corner  top registers (ps)   partition registers    every register (ps)     difference
+======  ===================  =====================  ======================  ==========
+FF      271.2 (1,336)        254.5 (13,512)         256.0 (14,848)          15.2 ps
+SS      440.2                402.8                  406.1                   34.0 ps
+======  ===================  =====================  ======================  ==========
+
+So the offsets of 5 and 20 ps do not hold on the release layout: the top's
+own sign-off reads the sample and scan inputs' hold 10 ps too kindly at FF
+and 14 ps at SS. Flat timing of the same layout, which counts every
+register and needs no offset, meets hold with no violating endpoint at both
+corners (run r13), so the block as built meets the specification's budgets.
+The SDC stays as released, because the 1.0 top must rebuild byte for byte
+from it. The offsets are a stand-in for the partitions' registers in the
+top's own sign-off only, and flat timing is the check that binds. An SoC
+must not copy them into its own constraints (see the integration notes).
+
 The first flat timing of the hierarchy (runs r08 and r09) read the SDC
 before the SPEF. The reference register of each budget was then chosen on
 unannotated arrivals, and at FF it was 38 ps ahead of the mean, which showed

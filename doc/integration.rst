@@ -65,6 +65,16 @@ netlists and parasitics, meets setup and hold in both modes at SS and FF,
 so hold at the ``dfe_`` pins is covered with the partitions' registers in
 view.
 
+The SoC's own constraints should give the block's inputs a minimum delay of
+0 ps against the mean clock arrival over every register of the hierarchy,
+the partitions' included, which is the reference that flat timing uses. On
+the release 1.0 layout that mean is 406.1 ps after the ``clk`` port at SS
+and 256.0 ps at FF (run r13). The 5 and 20 ps offsets in the block's own SDC
+stand in for the partitions' registers where they are blocks, and do not
+belong in the SoC's constraints. On the release layout the difference they
+stand for is 15.2 ps at FF and 34.0 ps at SS (*Partition timing budgets*),
+which flat timing covers.
+
 The pins lie in these bands (run r08's abstract, y from the south edge):
 
 ==============================================================  =====  ================  ============================

@@ -11,11 +11,17 @@ and a plus a run of that commit with the changes that its record lists.
 r08 is ``make signoff`` from a clean checkout; its record says which commit
 each part came from. r10 and r11 built the top again on r08's partition.
 r12 is ``make signoff`` of commit 8102dee from a clean checkout, start to
-end, and the release run.
+end, and the release run. r13 is the same for commit 0da1703, which changes
+only the flow's time-outs, and came out with r12's layout.
 
 Release 1.0 is commit 8102dee, from run r12: SIGNOFF PASS at both levels in
 ``make signoff``, then ``signoff run --release`` passing at both levels on
 the same build (see its record for the verdict lines).
+
+Release 1.0.1 is commit 0da1703, from run r13: the time-outs of every stage
+and script are set from recorded run times with a factor of at least 3, and
+``make signoff`` from a clean checkout gives SIGNOFF PASS at both levels
+with release 1.0's databases (see its record).
 
 RTL freeze: the RTL of both levels is frozen at commit 002dca5, the RTL of
 run r08. Later RTL changes need a reason from a report, a review or a
@@ -40,4 +46,6 @@ r10    bd8ac55*  dpam_top    sign-off     0.0       0.0        +6.8       0     
 r11    f357072*  dpam_top    sign-off     0.0       0.0        +8.9       0           0      1,766 + 57,874              `r11 <r11-top-wire-length.rst>`_
 r12    8102dee   dpam_chain  sign-off     0.0       0.0        +4.1       0           0      3,232 + 2,809               `r12 <r12-make-signoff.rst>`_
 r12    8102dee   dpam_top    sign-off     0.0       0.0        +8.9       0           0      1,766 + 57,874              `r12 <r12-make-signoff.rst>`_
+r13    0da1703   dpam_chain  sign-off     0.0       0.0        +4.1       0           0      3,232 + 2,809               `r13 <r13-make-signoff.rst>`_
+r13    0da1703   dpam_top    sign-off     0.0       0.0        +8.9       0           0      1,766 + 57,874              `r13 <r13-make-signoff.rst>`_
 =====  ========  ==========  ===========  ========  =========  =========  ==========  =====  ==========================  =====================================

@@ -9,16 +9,21 @@ placed four times under `dpam_top`, which adds an AXI4-Lite register port, a
 table loader and a capture buffer. The block is built in ASAP7 at 1.125 GHz
 with 40 SRAMs.
 
-<img src="runs/images/r12_dpam_top_route.png" width="200" alt="dpam_top routed (run r12)">
+<img src="runs/images/r13_dpam_top_route.png" width="160" alt="dpam_top routed (run r13)">
 
-**Release 1.0** is commit 8102dee. One `make signoff` from a clean
-checkout of that commit (run r12, `runs/r12-make-signoff.rst`) built both
-levels from RTL to GDS and gave SIGNOFF PASS at `dpam_chain` (29 checks) and
-at `dpam_top` (30 checks), and every project script passed on its final
-netlists. On the same build, `signoff run signoff/NAME.toml --release`
-gave SIGNOFF PASS at both levels (29 and 30 checks), and `make handoff`
-built the hand-off set. `signoff/pending` holds no row. The release runs'
-verdicts, on the build of run r12:
+**Release 1.0.1** is commit 0da1703. It sets every stage's and script's
+time-out from recorded run times with a factor of at least 3
+(`flow/timeouts.mk`), and changes nothing that is built. One `make signoff`
+from a clean checkout of that commit (run r13, `runs/r13-make-signoff.rst`)
+gave SIGNOFF PASS at `dpam_chain` (29 checks) and at `dpam_top` (30
+checks), every project script passed, and both levels came out with release
+1.0's netlists, DEF and GDS.
+
+**Release 1.0** is commit 8102dee. One `make signoff` from a clean checkout
+of that commit (run r12, `runs/r12-make-signoff.rst`) gave SIGNOFF PASS at
+both levels, `signoff run signoff/NAME.toml --release` passed at both levels
+on the same build, and `make handoff` built the hand-off set. The release
+runs' verdicts, on the build of run r12:
 
 ```
 signoff run signoff/dpam_chain.toml --release
@@ -27,9 +32,20 @@ signoff run signoff/dpam_top.toml --release
 SIGNOFF PASS dpam_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 ```
 
-Later commits change only documents, run records and the generator of
-`doc/results.rst` (`scripts/figures.py`, which now names the idle-power
-corner); nothing that `make signoff` builds or checks.
+`make signoff` takes about 4 hours on a machine of the project's kind (15
+cores): 3 h 22 min in run r12, 3 h 49 min in run r13, and about 4 hours on a
+slower machine of the same kind, where the build of release 1.0 was first
+stopped by the old 90-minute stage time-out and then resumed (3 h 55 min
+after the stages before the partition's route). The two route stages take
+most of it (82 and 65 minutes in r13), and the partition's route has taken
+between 79 and 93 minutes on such machines. `signoff/pending` holds no row.
+
+After commit 0da1703, main carries release 1.1 in progress: capture
+decimation as an ECO of the released top (`eco/`, `flow/eco/`,
+`signoff/dpam_top_eco.toml`), and changes to the project's scripts that
+`make signoff` runs (the whole-path IR target now reads sign-off's own
+drops; see Status). Nothing that the released levels are built from has
+changed.
 
 **RTL freeze** is at commit 002dca5: the RTL of both levels (`rtl/`) has
 not changed since. A later RTL change needs a reason from a report, a
@@ -38,38 +54,38 @@ review or a failing test.
 ## Targets
 
 Each figure names the run in `runs/` that made it and that run's commit.
-Run r12 is the release run: `make signoff` of commit 8102dee from a clean
-checkout. Its databases, netlists and DEF files are byte for byte those of
-run r08 (partition) and run r11 (top), and its sign-off figures equal theirs.
+Run r13 is the release 1.0.1 run: `make signoff` of commit 0da1703 from a
+clean checkout. Its netlists and DEF files are byte for byte those of run
+r12 (release 1.0), and its sign-off figures equal r12's.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, partition | 888.8 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps | met, +14.6 ps after extraction | r12, 8102dee |
-| hold, partition | SS and FF, 8 ps | met, +4.1 ps at FF | r12, 8102dee |
-| setup, top | as above | met, +32.6 ps at SS | r12, 8102dee |
-| hold, top | SS and FF | met, +8.9 ps at FF, without an ECO | r12, 8102dee |
-| throughput | 2.25 GS/s per chain | 2.2502 GS/s | bench `+test=workload`, r12 |
-| latency | 17 cycles, equal on all chains | 17 on all four chains | bench `+test=workload`, r12 |
-| coverage | 90% of lines and branches | 100% lines and 100% branches at both levels | r12 (`signoff run` coverage) |
-| SLVT share | at most 28% of instances | 0.06% over both levels (11 in the partition, 13 at the top) | `make size-report` in r12 |
-| DFE input delay | 360 ps | constrained, sign-off sdc passes | r12 |
-| code output delay | 490 ps | constrained, sign-off sdc passes | r12 |
-| AXI4-Lite delays | 800 ps in and out | constrained, sign-off sdc passes | r12 |
-| partition utilization | rectangular, 46% at start | 108.86 x 108.0 um core, 52.3% routed | r12 |
-| outline | 12,800 um2 partition, 100,000 um2 top | 12,712 um2 (113.18 x 112.32 um) and 100,000 um2 (200 x 500 um) | r12 |
-| mutants | 26 of 30 and 14 of 20 | with the gated-clock bench: 30 of 30 and 19 of 20 (partition), 29 of 30 and 19 of 20 (top); the main bench alone (the release runs) 29 of 30 and 15 of 20 (partition), 27 of 30 and 18 of 20 (top) | r12 |
-| top channels | at most 12 um | 8.02 um | `make size-report`, r12 |
-| static IR, partition | 0.4% at peak (its share of 3% at 1.25 x peak) | VDD 0.244%, VSS 0.238% (estimate: SRAMs at 3 mW) | r12 |
-| static IR, whole path | 3% at 1.25 x peak | sign-off's figures summed: VDD 2.19%, VSS 2.52% (top at the partition pins plus the partition, estimate; `doc/results.rst`). The project's IR script is a second model and reads about half of sign-off's top drop (0.98% against 1.88% on VDD at 1.25 x peak), because it gives the SRAMs their figure alone, feeds each bump over a 20 um square and takes lower M8 and M9 resistance; its whole path is 1.27% and 1.28% | r12, `make figures` and `make power-checks` |
-| static IR, top | 2.0% at peak (2.5% at 1.25 x peak) | met: VDD 1.51%, VSS 1.77% at peak (r08 read 2.53% and 2.73%; the fix is an M7 pair over the partitions' centre line) | r12, 8102dee |
-| idle standard-cell power | at most 15% of full load | 5.32% (final netlists, typical corner, estimate) | `make power-checks` in r12 |
-| clock-pin slew, top | 60 ps at TT | met, 29.8 ps (capture leaves wider than 40 um split by location; r10 read 98.1 ps) | r12, 8102dee |
-| slew, top | 320 ps at SS | met, worst 229.8 ps (every wire kept under 80 um; r10 read 460.6 ps on the table bus) | r12, 8102dee |
-| size | about 22,000 cells a partition, 13,000 top | 21,999 and 15,262 routed | r12 |
-| DRC and LVS | no class beyond a stock block's | pass at both levels | r12 |
-| scan shift | every chain shifts on the final netlists | 4 partition chains and 18 top chains pass | `make scan-shift` in r12 |
-| flat timing | both modes, slow and fast | met in both modes at SS and FF | `make flat-timing` in r12 |
-| function | bench, coverage, mutants, gate-level | all runs pass at both levels, on RTL and on the synthesized and final netlists | r12 |
+| setup, partition | 888.8 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps | met, +14.6 ps after extraction | r13, 0da1703 |
+| hold, partition | SS and FF, 8 ps | met, +4.1 ps at FF | r13, 0da1703 |
+| setup, top | as above | met, +32.6 ps at SS | r13, 0da1703 |
+| hold, top | SS and FF | met, +8.9 ps at FF, without an ECO | r13, 0da1703 |
+| throughput | 2.25 GS/s per chain | 2.2502 GS/s | bench `+test=workload`, r13 |
+| latency | 17 cycles, equal on all chains | 17 on all four chains | bench `+test=workload`, r13 |
+| coverage | 90% of lines and branches | 100% lines and 100% branches at both levels | r13 (`signoff run` coverage) |
+| SLVT share | at most 28% of instances | 0.06% over both levels (11 in the partition, 13 at the top) | `make size-report` in r13 |
+| DFE input delay | 360 ps | constrained, sign-off sdc passes | r13 |
+| code output delay | 490 ps | constrained, sign-off sdc passes | r13 |
+| AXI4-Lite delays | 800 ps in and out | constrained, sign-off sdc passes | r13 |
+| partition utilization | rectangular, 46% at start | 108.86 x 108.0 um core, 52.3% routed | r13 |
+| outline | 12,800 um2 partition, 100,000 um2 top | 12,712 um2 (113.18 x 112.32 um) and 100,000 um2 (200 x 500 um) | r13 |
+| mutants | 26 of 30 and 14 of 20 | with the gated-clock bench: 30 of 30 and 19 of 20 (partition), 29 of 30 and 19 of 20 (top). The main bench alone, which binds at a release: 29 of 30 and 14 of 20 (partition; 15 of 20 in r12's release run), 27 of 30 and 18 of 20 (top) | r13 (r12 for the release runs) |
+| top channels | at most 12 um | 8.02 um | `make size-report`, r13 |
+| static IR, partition | 0.4% at peak (its share of 3% at 1.25 x peak) | VDD 0.244%, VSS 0.238% (estimate: SRAMs at 3 mW) | r13 |
+| static IR, whole path | 3% at 1.25 x peak | VDD 2.19%, VSS 2.52%: sign-off's worst drop at the top plus the partition's, times 1.25 (estimate; `make ir-total`). Release 1.0.1 still ran the project's own IR model, a second model that read about half of sign-off's top drop (1.27% and 1.28%); later commits drop it | r13, `make ir-total` |
+| static IR, top | 2.0% at peak (2.5% at 1.25 x peak) | met: VDD 1.51%, VSS 1.77% at peak (r08 read 2.53% and 2.73%; the fix is an M7 pair over the partitions' centre line) | r13, 0da1703 |
+| idle standard-cell power | at most 15% of full load | 5.32% (final netlists, typical corner, estimate) | `make power-checks` in r13 |
+| clock-pin slew, top | 60 ps at TT | met, 29.8 ps (capture leaves wider than 40 um split by location; r10 read 98.1 ps) | r13, 0da1703 |
+| slew, top | 320 ps at SS | met, worst 229.8 ps (every wire kept under 80 um; r10 read 460.6 ps on the table bus) | r13, 0da1703 |
+| size | about 22,000 cells a partition, 13,000 top | 21,999 and 15,262 routed | r13 |
+| DRC and LVS | no class beyond a stock block's | pass at both levels | r13 |
+| scan shift | every chain shifts on the final netlists | 4 partition chains and 18 top chains pass | `make scan-shift` in r13 |
+| flat timing | both modes, slow and fast | met in both modes at SS and FF | `make flat-timing` in r13 |
+| function | bench, coverage, mutants, gate-level | all runs pass at both levels, on RTL and on the synthesized and final netlists | r13 |
 
 ## Status
 
@@ -92,12 +108,44 @@ Closed:
   levels on the r12 build, `make handoff` passes on it (merged GDS with 4
   partitions and 40 SRAMs, views, manifest), and `doc/results.rst` holds
   the IR, power and timing tables and maps of run r12 (`make figures`).
+- Release 1.0.1 at commit 0da1703: time-outs from recorded run times
+  (`flow/timeouts.mk`, factor 3, `make stage-times` tables the headroom of
+  every stage), and one clean `make signoff` (run r13) with SIGNOFF PASS at
+  both levels and release 1.0's layout. The partition's detailed route is
+  read in the r13 record: its long early passes are spent on M2 and M3
+  spacing in the barrels of the east third, and its tail on two markers at
+  the banks' M4 pins. The layout is unchanged.
 
 Open:
-- Nothing blocks the release. Weaknesses that stay: the mutants that
-  survive the benches, argued in `doc/plan.rst` ("Known weaknesses"); the
-  project's IR script is a second model that reads about half of
-  sign-off's top drop (see the table); power and IR rest on the SRAMs'
+- Release 1.1 (capture decimation as an ECO of the released top) is in
+  progress and not signed off. Done: the interface specification, the RTL
+  patch and the testbench patch in `eco/` (12 runs pass, 100% lines and
+  branches, mutants 29 of 30 and 20 of 20 with the gated-clock bench), the
+  review rows E1 to E6 (`doc/design_review.rst`), the ECO make stages in
+  `flow/eco.mk` and `flow/eco/` (synthesis of the patched RTL, 48 changed
+  endpoints found by cone form and Yosys's equivalence prover, patch, scan,
+  clocks and incremental route on the released database, repair, final and
+  views), its sign-off configuration `signoff/dpam_top_eco.toml` (still
+  without its `[frozen]` table and goals), and CI steps for its function
+  sign-off. Not done: a whole ECO run through repair and final, its
+  sign-off, the project's scripts on its netlist, `make signoff` with the
+  ECO, the release runs and hand-off of 1.1.
+- The ECO's incremental detailed route works but is slow at the top: on
+  the r13 database its first pass took 21 minutes, and the first try
+  stopped with DRT-1231 at an SRAM pin whose net it had not touched, so
+  every net of a changed SRAM is now routed again too.
+- Release 1.0 and 1.0.1 write capture entry COUNT when a stop takes effect
+  in the cycle in which a pair leaves the capture's delay line (review row
+  E6). Release 1.1 fixes it; the interface specification states it.
+- The top's SDC offsets for the partitions' registers (5 ps at FF, 20 ps at
+  SS) are smaller than on the release layout (15.2 and 34.0 ps, run r13);
+  flat timing, which binds, meets hold at both corners
+  (`doc/budgets.rst`).
+- At the partition the main bench alone catches 14 of 20 control mutants in
+  r13, exactly the release bar of 70%, against 15 of 20 in r12's release
+  run.
+- Weaknesses that stay: the mutants that survive the benches, argued in
+  `doc/plan.rst` ("Known weaknesses"); power and IR rest on the SRAMs'
   power figures and are estimates; paths through the SRAMs rest on their
   typical-only timing views, derated by 10%.
 
@@ -119,10 +167,12 @@ with its Python module, Python 3 and GNU make, and ORFS's ASAP7 platform at
 | `make early` | early sign-off of the placed partition and the synthesized top |
 | `make chain-eco`, `make top-eco` | the routed level repaired on extracted wires where it misses (`flow/stages/eco.tcl`, settings in `flow/LEVEL/eco.tcl`) |
 | `make chain-final`, `make top-final`, `make views` | GDS of each level and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/views/` |
-| `make signoff` | both levels to GDS, `signoff run` at each level and the project's scripts, in one make process (`-j3`: the top's placement beside the partition's routing, each sign-off beside the next build; about 3.5 hours in run r12); it fails when any part fails or did not run |
+| `make signoff` | both levels to GDS, `signoff run` at each level and the project's scripts, in one make process (`-j3`: the top's placement beside the partition's routing, each sign-off beside the next build; 3 h 22 min to 3 h 49 min in runs r12 and r13); it fails when any part fails or did not run |
 | `make chain-check` | the placed partition against its floorplan and scan targets |
 | `make pictures` | layout pictures of both GDS and congestion maps of the route stage's global route |
-| `make scan-shift`, `make reset-x`, `make power-checks` | the project's scripts on the final netlists (also run by `make signoff`) |
+| `make scan-shift`, `make reset-x`, `make power-checks`, `make ir-total` | the project's scripts on the final netlists, and the whole-path IR from both levels' sign-off reports (also run by `make signoff`) |
+| `make stage-times` | each flow stage's wall time against its time-out (`flow/timeouts.mk`) |
+| `make eco-sources`, `make eco-diff`, `make eco-patch`, `make eco-repair`, `make eco-final`, `make eco-views` | release 1.1 in progress: the patches applied to a copy, the changed endpoints, and the ECO's steps on the released top database in `build/eco/` |
 | `make handoff` | the hand-off set of one `make signoff` build in `build/handoff/`: merged top GDS, LEF and Liberty of both levels at three corners, netlists, SPEF, SDC and a manifest with checksums and instance counts (`make handoff-bad` shows its check failing) |
 | `make figures RUN=NAME` | IR, power and timing tables and maps of one run into `doc/results.rst` and `doc/images/` (`make figures-bad` shows it failing) |
 
