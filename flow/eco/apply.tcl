@@ -33,6 +33,7 @@ global_route -start_incremental
 
 # Patch lines
 set touched {}
+set macros {}
 set new_insts {}
 set registers {}
 set clocks {}
@@ -121,6 +122,9 @@ while {[gets $patch line] >= 0} {
     }
     rewire {
       set iterm [eco_iterm [lindex $words 1] [lindex $words 2]]
+      if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+        lappend macros [$iterm getInst]
+      }
       set old [$iterm getNet]
       if {$old ne "NULL"} {
         $iterm disconnect
@@ -419,7 +423,18 @@ dict for {id chain} $chains {
 close $scan_out
 flow_save $out/eco_1_patch.odb
 
-# Incremental route: the touched nets lose their wires and are routed again
+# Incremental route: the touched nets lose their wires and are routed again.
+# The router looks again at the pin access of an SRAM one of whose pins
+# changed, and stops (DRT-1231) at a pin whose old wire it cannot reach, so
+# every net of such an SRAM is routed again too.
+foreach inst [lsort -unique $macros] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched [$net getName]
+    }
+  }
+}
 set rerouted {}
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
