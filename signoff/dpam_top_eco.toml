@@ -20,6 +20,25 @@ synth = "build/eco/dpam_top/1_synth.v"
 odb = "build/eco/dpam_top/6_final.odb"
 gds = "build/eco/dpam_top/6_final.gds"
 
+# The released top as the frozen flow rebuilds it. The ECO adds cells and
+# reroutes their nets; ports, pins, their order, the outline and the place
+# of every start cell stay. Fill cells are taken out and put back around the
+# new cells, so those of the touched rows change name.
+[frozen]
+start = "build/dpam_top/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill is removed and placed again around the new cells; the combinational cells that the patch leaves without a load are removed (listed in build/eco/dpam_top/reports/eco_patch.rpt)"
+
+# The ECO's own targets
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpam_top.func.sdc"]

@@ -72,6 +72,12 @@ foreach inst [$block getInsts] {
 set before [eco_net_pins]
 
 remove_fillers
+
+# Repair buffers, and never resizes a cell: a resized start cell would move
+# when legalized, and a patched one would leave the patch
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 1
+}
 global_route -start_incremental
 set repair_args {}
 if {[info exists max_wire_length]} {
