@@ -6,6 +6,7 @@ source flow/lib/platform.tcl
 source flow/lib/flow.tcl
 source flow/lib/clock.tcl
 source flow/lib/scan.tcl
+source flow/eco/lib.tcl
 source flow/$::env(FLOW_DESIGN)/setup.tcl
 
 set corners {slow fast}
@@ -423,96 +424,17 @@ dict for {id chain} $chains {
 close $scan_out
 flow_save $out/eco_1_patch.odb
 
-# Incremental route: the touched nets lose their wires and are routed again.
-# The router looks again at the pin access of every cell beside a new one
-# and of an SRAM one of whose pins changed, and stops (DRT-1231) at a pin
-# whose old wire it cannot reach. Every net of such cells is therefore
-# routed again too, and a stop names a cell whose nets join them.
-foreach inst [lsort -unique $macros] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend touched [$net getName]
-    }
-  }
-}
-set margin_x [expr {int(1.5 * $dbu)}]
-set margin_y [expr {int(0.6 * $dbu)}]
-set boxes [lmap inst $new_insts {
-  set box [$inst getBBox]
-  list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]
-}]
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE" || [lsearch -exact $new_insts $inst] >= 0} continue
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          lappend touched [$net getName]
-        }
-      }
-      incr neighbours
-      break
-    }
-  }
-}
-puts $report "neighbours     $neighbours cells beside new ones"
-
-# A net without its wire is routed only if the global router takes it as
-# changed, so one of its pins is connected again
-proc eco_release {names} {
-  set block [ord::get_db_block]
-  set released {}
-  foreach name [lsort -unique $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lappend released $name
-  }
-  return $released
-}
-set rerouted [eco_release $touched]
+# Incremental route: the touched nets, and every net of the cells beside a
+# new cell and of an SRAM with a changed pin, lose their wires and are
+# routed again
+set neighbours [eco_neighbours $new_insts]
+puts $report "neighbours     [llength $neighbours] cells beside new ones"
+set rerouted [eco_release [concat $touched [eco_cell_nets [concat [lsort -unique $macros] $neighbours]]]]
 global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
-
-set drc_file $out/reports/eco_patch_drc.rpt
-set log_file $out/logs/eco_patch.log
-for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $drc_file -verbose 1} message]} break
-  if {$round >= 4 || ![string match *DRT-1231* $message] || ![file readable $log_file]} {
-    error $message
-  }
-  set stopped {}
-  foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read [open $log_file]]] {
-    lappend stopped $name
-  }
-  set nets {}
-  foreach name [lsort -unique $stopped] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        lappend nets [[$iterm getNet] getName]
-      }
-    }
-  }
-  puts $report "route round $round stopped at [lsort -unique $stopped]"
-  global_route -start_incremental
-  lappend rerouted {*}[eco_release $nets]
-  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
-}
+lappend rerouted {*}[eco_detailed_route $out/reports/eco_patch_drc.rpt $out/logs/eco_patch.log $report]
 set rerouted [lsort -unique $rerouted]
 puts $report "nets rerouted  [llength $rerouted]"
+set drc_file $out/reports/eco_patch_drc.rpt
 set markers [expr {[file exists $drc_file] ? [regexp -all -line {^violation type} [read [open $drc_file]]] : 0}]
 puts $report "DRC markers    $markers"
 flush $report

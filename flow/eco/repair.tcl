@@ -5,6 +5,7 @@
 source flow/lib/platform.tcl
 source flow/lib/flow.tcl
 source flow/lib/clock.tcl
+source flow/eco/lib.tcl
 source flow/$::env(FLOW_DESIGN)/setup.tcl
 source scripts/clock_report.tcl
 
@@ -111,20 +112,28 @@ dict for {name status} $start_insts {
 puts $report "cells added    $added"
 
 set after [eco_net_pins]
-set rerouted 0
+set changed {}
+set added_insts {}
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
+    lappend changed $name
   }
 }
-puts $report "nets rerouted  $rerouted"
-global_route -end_incremental -congestion_report_file $out/reports/eco_repair_congestion.rpt
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]]} {
+    lappend added_insts $inst
+  }
+}
 set drc_file $out/reports/eco_repair_drc.rpt
-detailed_route -output_drc $drc_file -verbose 1
+if {[llength $changed]} {
+  set rerouted [eco_release [concat $changed [eco_cell_nets [eco_neighbours $added_insts]]]]
+  global_route -end_incremental -congestion_report_file $out/reports/eco_repair_congestion.rpt
+  lappend rerouted {*}[eco_detailed_route $drc_file $out/logs/eco_repair.log $report]
+  puts $report "nets rerouted  [llength [lsort -unique $rerouted]]"
+} else {
+  global_route -end_incremental -congestion_report_file $out/reports/eco_repair_congestion.rpt
+  puts $report "nets rerouted  0: the repair changed nothing"
+}
 
 filler_placement $fill_cells
 global_connect
