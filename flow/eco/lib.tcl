@@ -69,7 +69,7 @@ proc eco_detailed_route {drc_file log_file report} {
   set block [ord::get_db_block]
   set extra {}
   for {set round 1} {1} {incr round} {
-    if {![catch {detailed_route -output_drc $drc_file -verbose 1} message]} break
+    if {![catch {detailed_route -output_drc $drc_file -verbose 1 -drc_report_iter_step 1} message]} break
     if {$round >= 4 || ![string match *DRT-1231* $message] || ![file readable $log_file]} {
       error $message
     }

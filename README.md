@@ -43,9 +43,11 @@ between 79 and 93 minutes on such machines. `signoff/pending` holds no row.
 After commit 0da1703, main carries release 1.1 in progress: capture
 decimation as an ECO of the released top (`eco/`, `flow/eco/`,
 `signoff/dpam_top_eco.toml`), and changes to the project's scripts that
-`make signoff` runs (the whole-path IR target now reads sign-off's own
-drops; see Status). Nothing that the released levels are built from has
-changed.
+`make signoff` runs: the whole-path IR target now reads sign-off's own
+drops (`make ir-total`) and the project's second IR model is dropped, the
+flat timing script also prints the mean clock arrival by register group,
+and the layout pictures are drawn without text. Nothing that the released
+levels are built from has changed.
 
 **RTL freeze** is at commit 002dca5: the RTL of both levels (`rtl/`) has
 not changed since. A later RTL change needs a reason from a report, a
@@ -125,15 +127,24 @@ Open:
   `flow/eco.mk` and `flow/eco/` (synthesis of the patched RTL, 48 changed
   endpoints found by cone form and Yosys's equivalence prover, patch, scan,
   clocks and incremental route on the released database, repair, final and
-  views), its sign-off configuration `signoff/dpam_top_eco.toml` (still
-  without its `[frozen]` table and goals), and CI steps for its function
-  sign-off. Not done: a whole ECO run through repair and final, its
+  views), its sign-off configuration `signoff/dpam_top_eco.toml` (its
+  `[frozen]` table does not yet name the removed cells), and CI steps for
+  its function sign-off. Not done: a whole ECO run through repair and final, its
   sign-off, the project's scripts on its netlist, `make signoff` with the
   ECO, the release runs and hand-off of 1.1.
-- The ECO's incremental detailed route works but is slow at the top: on
-  the r13 database its first pass took 21 minutes, and the first try
-  stopped with DRT-1231 at an SRAM pin whose net it had not touched, so
-  every net of a changed SRAM is now routed again too.
+- The ECO's incremental route does not converge yet. On the r13 database
+  the patch step (165 cells added, 89 removed, 14 new scan flops on chain
+  16, capture flops 29 um from their leaf buffer) was tried three times.
+  The first two tries stopped with DRT-1231 at pins whose nets the ECO had
+  not touched (an SRAM pin, then a register beside a new cell), so the
+  nets of every changed SRAM and of every cell beside a new one are now
+  routed again, and a stop releases the named cell's nets. The third try
+  ran 72 minutes: 484 markers after the first pass, then 102, 99, 95 and
+  94, and it was stopped. 46 M1 and 48 M2 metal spacing markers stayed
+  from the first pass on, and the router's wire length was 14,000 um below
+  the release's, so some released nets may not have been routed. Next: read
+  the markers, which the routing helpers now keep for each pass, and check
+  the result for unrouted nets before the repair step.
 - Release 1.0 and 1.0.1 write capture entry COUNT when a stop takes effect
   in the cycle in which a pair leaves the capture's delay line (review row
   E6). Release 1.1 fixes it; the interface specification states it.
