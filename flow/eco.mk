@@ -84,7 +84,7 @@ build/eco/dpam_top/eco_patch.txt: build/eco/stamps/diff.sha
 
 # Patch, placement, scan, clocks and incremental route on the released database
 build/eco/stamps/patch.sha: build/eco/dpam_top/eco_patch.txt build/dpam_top/6_final.odb FORCE
-	$(call stamp,$@,flow/eco/apply.tcl $(dpam_top_setup) flow/lib/clock.tcl flow/lib/scan.tcl constraints/dpam_top.func.sdc \
+	$(call stamp,$@,flow/eco/apply.tcl flow/eco/lib.tcl $(dpam_top_setup) flow/lib/clock.tcl flow/lib/scan.tcl constraints/dpam_top.func.sdc \
 	  build/eco/dpam_top/eco_patch.txt build/dpam_top/6_final.odb build/dpam_top/reports/scan_chains.txt)
 
 build/eco/dpam_top/eco_2_route.odb: build/eco/stamps/patch.sha
@@ -94,7 +94,7 @@ build/eco/dpam_top/eco_2_route.odb: build/eco/stamps/patch.sha
 
 # Slew, capacitance and hold repair on the extracted wires, then fill
 build/eco/stamps/repair.sha: build/eco/dpam_top/eco_2_route.odb FORCE
-	$(call stamp,$@,flow/eco/repair.tcl $(dpam_top_setup) flow/lib/clock.tcl scripts/clock_report.tcl \
+	$(call stamp,$@,flow/eco/repair.tcl flow/eco/lib.tcl $(dpam_top_setup) flow/lib/clock.tcl scripts/clock_report.tcl \
 	  constraints/dpam_top.func.sdc build/eco/dpam_top/eco_2_route.odb)
 
 build/eco/dpam_top/5_eco.odb: build/eco/stamps/repair.sha

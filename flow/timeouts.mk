@@ -20,7 +20,8 @@ FLOW_TIMEOUT_route := 16800
 # The ECO stage may route its whole level again, so it has the route's
 FLOW_TIMEOUT_eco := 16800
 # The release 1.1 ECO's patch and repair steps route the top incrementally,
-# which took over 40 minutes on the release database: as the route stage
+# which ran 72 minutes on the release database without finishing (the
+# ECO is not converged yet): as the route stage
 FLOW_TIMEOUT_eco_patch := 16800
 FLOW_TIMEOUT_eco_repair := 16800
 # Every other stage (synthesis, floorplan, placement, global route, tree,
