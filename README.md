@@ -17,7 +17,7 @@ time-out from recorded run times with a factor of at least 3
 from a clean checkout of that commit (run r13, `runs/r13-make-signoff.rst`)
 gave SIGNOFF PASS at `dpam_chain` (29 checks) and at `dpam_top` (30
 checks), every project script passed, and both levels came out with release
-1.0's netlists, DEF and GDS.
+1.0's netlists and DEF.
 
 **Release 1.0** is commit 8102dee. One `make signoff` from a clean checkout
 of that commit (run r12, `runs/r12-make-signoff.rst`) gave SIGNOFF PASS at
