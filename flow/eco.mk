@@ -127,6 +127,24 @@ build/eco/stamps/views.sha: $(eco_final) build/eco/stamps/gds.done FORCE
 $(eco_views) &: build/eco/stamps/views.sha
 	$(foreach corner,fast typical slow,$(call eco_stage,views_$(corner),flow/stages/views.tcl,FLOW_CORNER=$(corner)))
 
+# Every start cell that the patch removes is a frozen exception of the ECO's
+# sign-off configuration, and nothing else is; the bad case must fail
+eco-except: build/eco/dpam_top/eco_2_route.odb
+	python3 flow/eco/check_except.py build/eco/dpam_top/reports/eco_patch.rpt signoff/dpam_top_eco.toml
+
+eco-except-bad:
+	@mkdir -p build/eco/bad
+	@if python3 flow/eco/check_except.py tests/cases/eco_except/eco_patch.rpt tests/cases/eco_except/missing_one.toml \
+	  > build/eco/bad/except.log 2>&1; then \
+	  cat build/eco/bad/except.log; echo "the exception check passed a removed cell that is not listed"; exit 1; \
+	elif grep -q "^ECO EXCEPT FAIL: removed _0102_ is not in the frozen exceptions" build/eco/bad/except.log; then \
+	  grep "^ECO EXCEPT FAIL" build/eco/bad/except.log; echo "the exception check failed on an unlisted removed cell, as it must"; \
+	else \
+	  cat build/eco/bad/except.log; exit 1; \
+	fi
+
+.PHONY: eco-except eco-except-bad
+
 eco-synth: build/eco/dpam_top/1_synth.v
 eco-diff: build/eco/dpam_top/eco_patch.txt
 eco-patch: build/eco/dpam_top/eco_2_route.odb
@@ -167,7 +185,7 @@ eco_scripts := SCAN_TOP_NETLIST=build/eco/dpam_top/6_final.v SCAN_TOP_REPORT=bui
 eco_power := POWER_STAGE=eco POWER_TOP_DB=build/eco/dpam_top/6_final.odb POWER_TOP_NETLIST=build/eco/dpam_top/6_final.v \
   POWER_TOP_SPEF=build/eco/dpam_top/6_final_%.spef POWER_BENCH=$(eco_src)/tb/dpam_tb.sv
 
-eco: eco-views
+eco: eco-views eco-except
 
 scan-shift-eco: build/eco/dpam_top/6_final.v
 	$(MAKE) --no-print-directory scan-shift-top $(eco_scripts)

@@ -197,6 +197,8 @@ while {[llength $queue]} {
     }
   }
   set outputs [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : "NULL"}}]
+  # The nets that stay keep wires that end where the cell stood
+  lappend touched {*}[eco_cell_nets [list $driver]]
   lappend removed [$driver getName]
   odb::dbInst_destroy $driver
   foreach output $outputs {
@@ -429,14 +431,18 @@ flow_save $out/eco_1_patch.odb
 # routed again
 set neighbours [eco_neighbours $new_insts]
 puts $report "neighbours     [llength $neighbours] cells beside new ones"
-set rerouted [eco_release [concat $touched [eco_cell_nets [concat [lsort -unique $macros] $neighbours]]]]
+set covering [eco_covering_nets $new_insts]
+puts $report "covering nets  [llength $covering] with M1 or M2 shapes over new cells"
+set rerouted [eco_release [concat $touched $covering [eco_cell_nets [concat [lsort -unique $macros] $neighbours]]]]
 global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
-lappend rerouted {*}[eco_detailed_route $out/reports/eco_patch_drc.rpt $out/logs/eco_patch.log $report]
+lappend rerouted {*}[eco_detailed_route $out/reports/eco_patch_drc.rpt $out/logs/eco_patch.log $report $rerouted]
 set rerouted [lsort -unique $rerouted]
 puts $report "nets rerouted  [llength $rerouted]"
 set drc_file $out/reports/eco_patch_drc.rpt
 set markers [expr {[file exists $drc_file] ? [regexp -all -line {^violation type} [read [open $drc_file]]] : 0}]
 puts $report "DRC markers    $markers"
+set unrouted [eco_unrouted_nets]
+puts $report "unrouted nets  [llength $unrouted] [lrange $unrouted 0 9]"
 flush $report
 
 # Start cells that moved
@@ -453,3 +459,6 @@ puts $report "cells moved    $moved"
 close $report
 flow_save $out/eco_2_route.odb
 puts [read [open $out/reports/eco_patch.rpt]]
+if {[llength $unrouted]} {
+  error "ECO: [llength $unrouted] nets have no wire after the incremental route"
+}

@@ -40,6 +40,55 @@ proc eco_neighbours {new_insts} {
   return $found
 }
 
+# Signal nets not on the given cells whose wires have a shape on M1 or M2
+# (segments and vias) over one of them: old wires left where a removed cell
+# stood, and wires over a new cell's pins
+proc eco_covering_nets {insts} {
+  set block [ord::get_db_block]
+  set boxes {}
+  set own [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    dict set own [$inst getName] 1
+  }
+  set path [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    set iterator [odb::new_dbWirePathItr]
+    $iterator begin [$net getWire]
+    set hit 0
+    while {!$hit && [$iterator getNextPath $path]} {
+      while {!$hit && [$iterator getNextShape $shape]} {
+        if {[lsearch -exact {M1 M2} [[$shape cget -layer] getName]] < 0} continue
+        set rect [$shape cget -shape]
+        foreach area $boxes {
+          lassign $area x0 y0 x1 y1
+          if {[$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    odb::delete_dbWirePathItr $iterator
+    if {!$hit} continue
+    set on_own 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $own [[$iterm getInst] getName]]} {
+        set on_own 1
+        break
+      }
+    }
+    if {!$on_own} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
 # A net without its wire is routed only if the global router takes it as
 # changed, so one of its pins is connected again
 proc eco_release {names} {
@@ -65,12 +114,36 @@ proc eco_release {names} {
 # access of every cell beside a changed one and stops (DRT-1231) at a pin
 # whose old wire it cannot reach. The log names the cell, whose nets are
 # then released too, up to three more times. Returns those nets.
-proc eco_detailed_route {drc_file log_file report} {
+#
+# The clock tree's root nets carry the tree's non-default rule (double
+# spacing). Kept with their wires, the router judged the root buffers' own
+# M1 output pins against the rails by that rule (25 nm from the rail against
+# 36 nm) wherever a changed net shared a routing tile with them, and could
+# not clear those markers (94 of 100 after the second pass of the first
+# trial). Nets that the ECO does not route again therefore lose the rule for
+# the detailed route and get it back after it; their wires, drawn by the
+# rule, stay as they are, and the change is reported.
+proc eco_detailed_route {drc_file log_file report released} {
   set block [ord::get_db_block]
+  set keep [dict create]
+  foreach name $released {
+    dict set keep $name 1
+  }
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [dict exists $keep [$net getName]]} continue
+    set wire [$net getWire]
+    lappend rules [list [$net getName] [$rule getName] [expr {$wire eq "NULL" ? -1 : [$wire getLength]}]]
+    $net setNonDefaultRule NULL
+  }
+  puts $report "rule nets      [llength $rules] kept nets without their non-default rule while routing"
+  flush $report
   set extra {}
   for {set round 1} {1} {incr round} {
     if {![catch {detailed_route -output_drc $drc_file -verbose 1 -drc_report_iter_step 1} message]} break
     if {$round >= 4 || ![string match *DRT-1231* $message] || ![file readable $log_file]} {
+      eco_restore_rules $rules $report
       error $message
     }
     set stopped {}
@@ -92,5 +165,41 @@ proc eco_detailed_route {drc_file log_file report} {
     lappend extra {*}[eco_release [eco_cell_nets $insts]]
     global_route -end_incremental
   }
+  eco_restore_rules $rules $report
   return $extra
+}
+
+# The non-default rules back on their nets; a net whose wire the router
+# changed is named in the report
+proc eco_restore_rules {rules report} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach item $rules {
+    lassign $item name rule_name length
+    set net [$block findNet $name]
+    set rule [$block findNonDefaultRule $rule_name]
+    if {$net eq "NULL" || $rule eq "NULL"} {
+      error "ECO: cannot restore rule $rule_name on $name"
+    }
+    $net setNonDefaultRule $rule
+    set wire [$net getWire]
+    if {($wire eq "NULL" ? -1 : [$wire getLength]) != $length} {
+      lappend changed $name
+    }
+  }
+  puts $report "rule nets      [llength $changed] of them with a changed wire: $changed"
+  flush $report
+}
+
+# Signal nets with two pins or more and no wire
+proc eco_unrouted_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
 }

@@ -128,7 +128,7 @@ set drc_file $out/reports/eco_repair_drc.rpt
 if {[llength $changed]} {
   set rerouted [eco_release [concat $changed [eco_cell_nets [eco_neighbours $added_insts]]]]
   global_route -end_incremental -congestion_report_file $out/reports/eco_repair_congestion.rpt
-  lappend rerouted {*}[eco_detailed_route $drc_file $out/logs/eco_repair.log $report]
+  lappend rerouted {*}[eco_detailed_route $drc_file $out/logs/eco_repair.log $report $rerouted]
   puts $report "nets rerouted  [llength [lsort -unique $rerouted]]"
 } else {
   global_route -end_incremental -congestion_report_file $out/reports/eco_repair_congestion.rpt
