@@ -22,13 +22,32 @@ gds = "build/eco/dpam_top/6_final.gds"
 
 # The released top as the frozen flow rebuilds it. The ECO adds cells and
 # reroutes their nets; ports, pins, their order, the outline and the place
-# of every start cell stay. Fill cells are taken out and put back around the
-# new cells, so those of the touched rows change name.
+# of every start cell stay. Exceptions: fill cells, which are taken out and
+# put back around the new cells, so those of the touched rows change name;
+# and the 89 start cells that the patch step removes because the patch
+# leaves them without a load (old record and enable gates of the capture and
+# register file, with their hold, wire and placement buffers). The names are
+# those of the step's report (build/eco/dpam_top/reports/eco_patch.rpt), and
+# make eco-except fails when the two lists differ.
 [frozen]
 start = "build/dpam_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill is removed and placed again around the new cells; the combinational cells that the patch leaves without a load are removed (listed in build/eco/dpam_top/reports/eco_patch.rpt)"
+except = [
+  "FILLER_*",
+  "_4356_", "_4357_", "_4360_", "_4644_", "_4645_", "_5520_", "_5930_", "_5931_",
+  "_5932_", "_5933_", "_5934_", "_5935_", "_5936_", "_5937_", "_5938_", "_5939_",
+  "_5940_", "_5941_", "_5942_", "_5943_", "_5944_", "_5945_", "_5946_", "_5947_",
+  "_5948_", "_5949_", "_5950_", "_5951_", "_5952_", "_5953_", "_5954_", "_5955_",
+  "_5956_", "_5957_", "_5958_", "_5959_", "_5960_", "_5961_", "_5962_", "_6936_",
+  "_6937_", "_6938_", "_6939_", "_6940_", "_6941_", "_6942_", "_6943_", "_6944_",
+  "_6945_", "_6946_", "_6947_", "_6948_", "_7951_", "_7952_", "_7960_", "_7975_",
+  "_8095_", "_8103_", "_8104_", "_8105_", "_8106_", "_8107_", "_8108_", "_8109_",
+  "_8110_", "_8113_", "_8114_", "hold11215", "hold11264", "hold11286", "hold11287", "hold11342",
+  "hold8181", "hold8182", "hold8183", "hold8184", "hold8862", "hold8863", "hold8864", "place4289",
+  "place4291", "place4292", "place4293", "place4396", "place5029", "place5030", "wire6222", "wire6223",
+  "wire6224",
+]
+reason = "fill is removed and placed again around the new cells; the listed cells are the combinational cells and buffers that the patch leaves without a load, removed by the patch step"
 
 # The ECO's own targets
 [[goal]]

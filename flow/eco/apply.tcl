@@ -434,7 +434,7 @@ puts $report "neighbours     [llength $neighbours] cells beside new ones"
 set covering [eco_covering_nets $new_insts]
 puts $report "covering nets  [llength $covering] with M1 or M2 shapes over new cells"
 set rerouted [eco_release [concat $touched $covering [eco_cell_nets [concat [lsort -unique $macros] $neighbours]]]]
-global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+eco_global_route $out/reports/eco_congestion.rpt
 lappend rerouted {*}[eco_detailed_route $out/reports/eco_patch_drc.rpt $out/logs/eco_patch.log $report $rerouted]
 set rerouted [lsort -unique $rerouted]
 puts $report "nets rerouted  [llength $rerouted]"
@@ -457,8 +457,9 @@ dict for {name place} $start {
 }
 puts $report "cells moved    $moved"
 close $report
-flow_save $out/eco_2_route.odb
 puts [read [open $out/reports/eco_patch.rpt]]
 if {[llength $unrouted]} {
-  error "ECO: [llength $unrouted] nets have no wire after the incremental route"
+  flow_save $out/eco_2_route_unrouted.odb
+  error "ECO: [llength $unrouted] nets have no wire after the incremental route (database kept as eco_2_route_unrouted.odb)"
 }
+flow_save $out/eco_2_route.odb

@@ -89,8 +89,16 @@ proc eco_covering_nets {insts} {
   return $found
 }
 
-# A net without its wire is routed only if the global router takes it as
-# changed, so one of its pins is connected again
+# A net loses its wire and is routed again from new guides. The global
+# router's incremental step routes a changed net again only when its pins'
+# places differ from the step's start, and a net that was only disconnected
+# and connected again keeps its old places: it loses its wire and gets no
+# guide, so the detailed router leaves it open (1,689 such nets in the
+# fourth trial). Each released net therefore leaves one pin off until the
+# incremental step has ended once, and gets it back in a second step
+# (eco_global_route), so that its pins differ at both steps.
+set ::eco_detached {}
+
 proc eco_release {names} {
   set block [ord::get_db_block]
   set released {}
@@ -103,11 +111,26 @@ proc eco_release {names} {
     set iterm [lindex [$net getITerms] 0]
     if {$iterm ne ""} {
       $iterm disconnect
-      $iterm connect $net
+      lappend ::eco_detached [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name]
     }
     lappend released $name
   }
   return $released
+}
+
+# Ends an incremental global route that eco_release has fed: the nets are
+# routed once without their detached pins, then again with them
+proc eco_global_route {congestion_file} {
+  set block [ord::get_db_block]
+  global_route -end_incremental
+  global_route -start_incremental
+  foreach item $::eco_detached {
+    lassign $item inst_name pin net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    $iterm connect [$block findNet $net_name]
+  }
+  set ::eco_detached {}
+  global_route -end_incremental -congestion_report_file $congestion_file
 }
 
 # Detailed route of the released nets. The router looks again at the pin
@@ -134,7 +157,7 @@ proc eco_detailed_route {drc_file log_file report released} {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL" || [dict exists $keep [$net getName]]} continue
     set wire [$net getWire]
-    lappend rules [list [$net getName] [$rule getName] [expr {$wire eq "NULL" ? -1 : [$wire getLength]}]]
+    lappend rules [list [$net getName] [$rule getName] [expr {$wire eq "NULL" ? -1 : [$wire count]}]]
     $net setNonDefaultRule NULL
   }
   puts $report "rule nets      [llength $rules] kept nets without their non-default rule while routing"
@@ -163,14 +186,16 @@ proc eco_detailed_route {drc_file log_file report released} {
     flush $report
     global_route -start_incremental
     lappend extra {*}[eco_release [eco_cell_nets $insts]]
-    global_route -end_incremental
+    eco_global_route [file rootname $drc_file]_congestion_$round.rpt
   }
   eco_restore_rules $rules $report
   return $extra
 }
 
-# The non-default rules back on their nets; a net whose wire the router
-# changed is named in the report
+# The non-default rules back on their nets. The router writes such a net's
+# wire again without the rule's marks (the rule's widths are the layers'
+# own, so the shapes stay); a net whose wire changed its number of shapes
+# is named in the report.
 proc eco_restore_rules {rules report} {
   set block [ord::get_db_block]
   set changed {}
@@ -183,11 +208,11 @@ proc eco_restore_rules {rules report} {
     }
     $net setNonDefaultRule $rule
     set wire [$net getWire]
-    if {($wire eq "NULL" ? -1 : [$wire getLength]) != $length} {
+    if {($wire eq "NULL" ? -1 : [$wire count]) != $length} {
       lappend changed $name
     }
   }
-  puts $report "rule nets      [llength $changed] of them with a changed wire: $changed"
+  puts $report "rule nets      [llength $changed] of them with another number of wire shapes: $changed"
   flush $report
 }
 

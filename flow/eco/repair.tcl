@@ -127,12 +127,19 @@ foreach inst [$block getInsts] {
 set drc_file $out/reports/eco_repair_drc.rpt
 if {[llength $changed]} {
   set rerouted [eco_release [concat $changed [eco_cell_nets [eco_neighbours $added_insts]]]]
-  global_route -end_incremental -congestion_report_file $out/reports/eco_repair_congestion.rpt
+  eco_global_route $out/reports/eco_repair_congestion.rpt
   lappend rerouted {*}[eco_detailed_route $drc_file $out/logs/eco_repair.log $report $rerouted]
   puts $report "nets rerouted  [llength [lsort -unique $rerouted]]"
 } else {
   global_route -end_incremental -congestion_report_file $out/reports/eco_repair_congestion.rpt
   puts $report "nets rerouted  0: the repair changed nothing"
+}
+
+set unrouted [eco_unrouted_nets]
+puts $report "unrouted nets  [llength $unrouted] [lrange $unrouted 0 9]"
+flush $report
+if {[llength $unrouted]} {
+  error "ECO: [llength $unrouted] nets have no wire after the repair's route"
 }
 
 filler_placement $fill_cells
