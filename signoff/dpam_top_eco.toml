@@ -49,14 +49,31 @@ except = [
 ]
 reason = "fill is removed and placed again around the new cells; the listed cells are the combinational cells and buffers that the patch leaves without a load, removed by the patch step"
 
-# The ECO's own targets
+# The ECO's own targets against the released top
+# Cells added: the patch's 151 copied cells and 14 registers, and the
+# repair's buffers on the new paths; a count over 300 would mean that the
+# repair reached far beyond the change.
+[[goal]]
+figure = "cells_added"
+max = 300
+
+# No start cell moves: new cells are legalized with every start cell locked.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# No start cell changes size: the repair only adds buffers, since a resized
+# start cell would move when legalized and a patched one would leave the patch.
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Nets routed again: the nets of the new and removed cells, of the cells
+# beside the new ones and of any wire over them (1,945 in the patch step),
+# and the repair's; 2,500 is one seventh of the top's 17,600 nets.
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
 
 [[mode]]
 name = "func"

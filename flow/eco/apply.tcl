@@ -29,8 +29,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
-global_route -start_incremental
 
 # Patch lines
 set touched {}
@@ -426,21 +424,12 @@ dict for {id chain} $chains {
 close $scan_out
 flow_save $out/eco_1_patch.odb
 
-# Incremental route: the touched nets, and every net of the cells beside a
-# new cell and of an SRAM with a changed pin, lose their wires and are
-# routed again
-set neighbours [eco_neighbours $new_insts]
-puts $report "neighbours     [llength $neighbours] cells beside new ones"
-set covering [eco_covering_nets $new_insts]
-puts $report "covering nets  [llength $covering] with M1 or M2 shapes over new cells"
-set rerouted [eco_release [concat $touched $covering [eco_cell_nets [concat [lsort -unique $macros] $neighbours]]]]
-eco_global_route $out/reports/eco_congestion.rpt
-lappend rerouted {*}[eco_detailed_route $out/reports/eco_patch_drc.rpt $out/logs/eco_patch.log $report $rerouted]
-set rerouted [lsort -unique $rerouted]
-puts $report "nets rerouted  [llength $rerouted]"
-set drc_file $out/reports/eco_patch_drc.rpt
-set markers [expr {[file exists $drc_file] ? [regexp -all -line {^violation type} [read [open $drc_file]]] : 0}]
-puts $report "DRC markers    $markers"
+# Route: the level is routed whole on the ECO's placement, repaired on
+# global-route wires with the top's route stage margins (slew 20 ps,
+# capacitance 10, setup 10, hold 30: flow/dpam_top/setup.tcl and clock.tcl),
+# as the release was
+set start_names [dict keys $start]
+eco_route_all $out eco_patch $report $start_names {20 10 10 30}
 set unrouted [eco_unrouted_nets]
 puts $report "unrouted nets  [llength $unrouted] [lrange $unrouted 0 9]"
 flush $report
@@ -460,6 +449,6 @@ close $report
 puts [read [open $out/reports/eco_patch.rpt]]
 if {[llength $unrouted]} {
   flow_save $out/eco_2_route_unrouted.odb
-  error "ECO: [llength $unrouted] nets have no wire after the incremental route (database kept as eco_2_route_unrouted.odb)"
+  error "ECO: [llength $unrouted] nets have no wire after the route (database kept as eco_2_route_unrouted.odb)"
 }
 flow_save $out/eco_2_route.odb

@@ -19,11 +19,13 @@ flow_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Margins: slew and capacitance as at the top's route stage, hold as the
-# top's ECO stage leaves it over its trigger, setup only where it misses
+# Margins: slew and capacitance as at the top's route stage; hold 5 ps, the
+# top's own ECO stage margin over its trigger of 0 (flow/stages/eco.tcl),
+# which the released top meets (+8.9 ps at FF, run r13), so that only paths
+# that the patch made short are repaired; setup only where it misses
 set slew_margin 20
 set cap_margin 10
-set hold_margin 10
+set hold_margin 5
 set setup_margin 5
 
 proc eco_extract {spef} {
@@ -125,13 +127,15 @@ foreach inst [$block getInsts] {
   }
 }
 set drc_file $out/reports/eco_repair_drc.rpt
+global_route -end_incremental -congestion_report_file $out/reports/eco_repair_congestion.rpt
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 if {[llength $changed]} {
-  set rerouted [eco_release [concat $changed [eco_cell_nets [eco_neighbours $added_insts]]]]
-  eco_global_route $out/reports/eco_repair_congestion.rpt
-  lappend rerouted {*}[eco_detailed_route $drc_file $out/logs/eco_repair.log $report $rerouted]
-  puts $report "nets rerouted  [llength [lsort -unique $rerouted]]"
+  # Routed whole, as the patch step routes (eco_route_all)
+  puts $report "nets changed   [llength $changed]"
+  eco_route_all $out eco_repair $report [dict keys $start_insts]
 } else {
-  global_route -end_incremental -congestion_report_file $out/reports/eco_repair_congestion.rpt
   puts $report "nets rerouted  0: the repair changed nothing"
 }
 
