@@ -424,12 +424,12 @@ dict for {id chain} $chains {
 close $scan_out
 flow_save $out/eco_1_patch.odb
 
-# Route: the level is routed whole on the ECO's placement, repaired on
-# global-route wires with the top's route stage margins (slew 20 ps,
-# capacitance 10, setup 10, hold 30: flow/dpam_top/setup.tcl and clock.tcl),
-# as the release was
+# Route: the level is routed whole on the ECO's placement, with hold
+# repaired on global-route wires at the top's route stage margin (30 ps,
+# flow/dpam_top/clock.tcl), as the release was. Slew, capacitance and setup
+# are left to the repair step on extracted wires.
 set start_names [dict keys $start]
-eco_route_all $out eco_patch $report $start_names {20 10 10 30}
+eco_route_all $out eco_patch $report $start_names 30
 set unrouted [eco_unrouted_nets]
 puts $report "unrouted nets  [llength $unrouted] [lrange $unrouted 0 9]"
 flush $report

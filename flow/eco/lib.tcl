@@ -29,9 +29,8 @@ proc eco_unrouted_nets {} {
 
 # Whole-level route on the ECO's placement, as the top's route stage routes
 # it: every signal and clock wire is taken up, the level is routed globally,
-# repaired on global-route parasitics with the route stage's margins (when
-# repair_margins is given: slew, capacitance, setup and hold in ps) with every
-# start cell locked and untouchable, routed in detail, and nets left with
+# hold is repaired on global-route parasitics (when a margin in ps is given)
+# with every start cell locked, the level is routed in detail, and nets left with
 # markers are routed again, twice at most. The placement of start cells and
 # the clock tree's cells stay; their wires are drawn again.
 #
@@ -41,7 +40,7 @@ proc eco_unrouted_nets {} {
 # rule; a stop left the database without most of its wires; and nets that
 # lost their wires without a moved pin got no guide. Routed whole, the level
 # meets the router's rules as the release did.
-proc eco_route_all {out prefix report start_names {repair_margins {}}} {
+proc eco_route_all {out prefix report start_names {hold_margin ""}} {
   global min_signal_layer max_signal_layer
   set block [ord::get_db_block]
   set destroyed 0
@@ -57,31 +56,28 @@ proc eco_route_all {out prefix report start_names {repair_margins {}}} {
   global_route -congestion_report_file $out/reports/${prefix}_congestion.rpt -verbose
   estimate_parasitics -global_routing
 
-  if {[llength $repair_margins]} {
-    lassign $repair_margins slew cap setup hold
+  # Hold repair only: it adds delay buffers and resizes nothing, so no start
+  # cell changes (marking start cells untouchable made the resizer stop with
+  # RSZ-3006 on a net whose loads they were)
+  if {$hold_margin ne ""} {
     set statuses [dict create]
     foreach name $start_names {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} continue
       dict set statuses $name [$inst getPlacementStatus]
-      $inst setDoNotTouch 1
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }
     }
     set before [llength [$block getInsts]]
     global_route -start_incremental
-    repair_design -slew_margin $slew -cap_margin $cap
-    repair_timing -setup -repair_tns 100 -setup_margin $setup
-    repair_timing -hold -hold_margin $hold
+    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $out/reports/${prefix}_congestion.rpt
     dict for {name status} $statuses {
-      set inst [$block findInst $name]
-      $inst setPlacementStatus $status
-      $inst setDoNotTouch 0
+      [$block findInst $name] setPlacementStatus $status
     }
-    puts $report "repair         [expr {[llength [$block getInsts]] - $before}] buffers on global-route wires (margins slew $slew, cap $cap, setup $setup ps, hold $hold ps)"
+    puts $report "hold repair    [expr {[llength [$block getInsts]] - $before}] buffers on global-route wires (margin $hold_margin ps)"
     flush $report
   }
 

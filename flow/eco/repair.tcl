@@ -69,18 +69,17 @@ report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $out/
 puts $report [format "before         setup WNS %.1f ps, hold WNS %.1f ps (extracted, every corner)" $setup $hold]
 
 set start_insts [dict create]
+set start_masters [dict create]
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] [$inst getPlacementStatus]
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 set before [eco_net_pins]
 
 remove_fillers
 
-# Repair buffers, and never resizes a cell: a resized start cell would move
-# when legalized, and a patched one would leave the patch
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 1
-}
+# Start cells are locked while the repair's cells are legalized. Cells that
+# the repair resizes are counted below and by sign-off (cells_resized).
 global_route -start_incremental
 set repair_args {}
 if {[info exists max_wire_length]} {
@@ -128,9 +127,15 @@ foreach inst [$block getInsts] {
 }
 set drc_file $out/reports/eco_repair_drc.rpt
 global_route -end_incremental -congestion_report_file $out/reports/eco_repair_congestion.rpt
+set resized 0
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+  set name [$inst getName]
+  if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+    puts $report "resized $name [dict get $start_masters $name] to [[$inst getMaster] getName]"
+    incr resized
+  }
 }
+puts $report "cells resized  $resized"
 if {[llength $changed]} {
   # Routed whole, as the patch step routes (eco_route_all)
   puts $report "nets changed   [llength $changed]"
