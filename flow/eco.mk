@@ -125,7 +125,9 @@ build/eco/stamps/views.sha: $(eco_final) build/eco/stamps/gds.done FORCE
 	  $(eco_final))
 
 $(eco_views) &: build/eco/stamps/views.sha
-	$(foreach corner,fast typical slow,$(call eco_stage,views_$(corner),flow/stages/views.tcl,FLOW_CORNER=$(corner)))
+	$(call eco_stage,views_fast,flow/stages/views.tcl,FLOW_CORNER=fast)
+	$(call eco_stage,views_typical,flow/stages/views.tcl,FLOW_CORNER=typical)
+	$(call eco_stage,views_slow,flow/stages/views.tcl,FLOW_CORNER=slow)
 
 # Every start cell that the patch removes is a frozen exception of the ECO's
 # sign-off configuration, and nothing else is; the bad case must fail
