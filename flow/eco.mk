@@ -183,7 +183,8 @@ reset-x-eco: $(eco_src)/done
 .PHONY: reset-x-eco
 
 # Sign-off of the ECO top and the project's scripts on its netlist
-eco_scripts := SCAN_TOP_NETLIST=build/eco/dpam_top/6_final.v SCAN_TOP_REPORT=build/eco/dpam_top/reports/scan_chains.txt
+eco_scripts := SCAN_TOP_NETLIST=build/eco/dpam_top/6_final.v SCAN_TOP_REPORT=build/eco/dpam_top/reports/scan_chains.txt \
+  SCAN_TOP_OUT=build/scan/top-eco
 eco_power := POWER_STAGE=eco POWER_TOP_DB=build/eco/dpam_top/6_final.odb POWER_TOP_NETLIST=build/eco/dpam_top/6_final.v \
   POWER_TOP_SPEF=build/eco/dpam_top/6_final_%.spef POWER_BENCH=$(eco_src)/tb/dpam_tb.sv
 

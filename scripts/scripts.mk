@@ -8,6 +8,7 @@ SCAN_CHAIN_NETLIST ?= build/dpam_chain/6_final.v
 SCAN_TOP_NETLIST ?= build/dpam_top/6_final.v
 SCAN_CHAIN_REPORT ?= build/dpam_chain/reports/scan_chains.txt
 SCAN_TOP_REPORT ?= build/dpam_top/reports/scan_chains.txt
+SCAN_TOP_OUT ?= build/scan/top
 
 # $(call scan_shift_chain,NETLIST,OUT)
 define scan_shift_chain
@@ -37,7 +38,7 @@ scan-shift-chain:
 	$(call scan_shift_chain,$(SCAN_CHAIN_NETLIST),build/scan/chain)
 
 scan-shift-top:
-	$(call scan_shift_top,$(SCAN_TOP_NETLIST),$(SCAN_CHAIN_NETLIST),build/scan/top)
+	$(call scan_shift_top,$(SCAN_TOP_NETLIST),$(SCAN_CHAIN_NETLIST),$(SCAN_TOP_OUT))
 
 # The same on netlists written from the placed databases
 scan-shift-place:

@@ -90,6 +90,19 @@ proc eco_resolve {kind args} {
   error "ECO: unknown reference $kind $args"
 }
 
+# Every pin and port of one net onto another, and the first net removed
+proc eco_merge_net {from to} {
+  foreach iterm [$from getITerms] {
+    $iterm disconnect
+    $iterm connect $to
+  }
+  foreach bterm [$from getBTerms] {
+    $bterm disconnect
+    $bterm connect $to
+  }
+  odb::dbNet_destroy $from
+}
+
 set scan_enable_net [[$block findBTerm $scan_enable] getNet]
 set patch [open $::env(ECO_PATCH)]
 while {[gets $patch line] >= 0} {
@@ -116,7 +129,16 @@ while {[gets $patch line] >= 0} {
     }
     connect {
       set net [eco_resolve {*}[lrange $words 3 end]]
-      [eco_iterm [lindex $words 1] [lindex $words 2]] connect $net
+      set iterm [eco_iterm [lindex $words 1] [lindex $words 2]]
+      set old [$iterm getNet]
+      if {$old ne "NULL" && [$old getName] ne [$net getName]} {
+        # The pin already drives a net that an earlier "pin" reference made
+        # for its loads: those loads join the patch's own net. (Run r14's
+        # first ECO moved the new registers' outputs off that net and left
+        # their 14 loads undriven, which sign-off's structure check found.)
+        eco_merge_net $old $net
+      }
+      $iterm connect $net
       lappend touched [$net getName]
     }
     rewire {
