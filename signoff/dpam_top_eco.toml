@@ -22,18 +22,17 @@ gds = "build/eco/dpam_top/6_final.gds"
 
 # The released top as the frozen flow rebuilds it. The ECO adds cells and
 # reroutes their nets; ports, pins, their order, the outline and the place
-# of every start cell stay. Exceptions: fill cells, which are taken out and
-# put back around the new cells, so those of the touched rows change name;
-# and the 89 start cells that the patch step removes because the patch
-# leaves them without a load (old record and enable gates of the capture and
-# register file, with their hold, wire and placement buffers). The names are
+# of every start cell stay. Exceptions: the 89 start cells that the patch
+# step removes because the patch leaves them without a load (old record and
+# enable gates of the capture and register file, with their hold, wire and
+# placement buffers). Fill needs none: sign-off found no fill cell changed
+# (run r14). The names are
 # those of the step's report (build/eco/dpam_top/reports/eco_patch.rpt), and
 # make eco-except fails when the two lists differ.
 [frozen]
 start = "build/dpam_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "FILLER_*",
   "_4356_", "_4357_", "_4360_", "_4644_", "_4645_", "_5520_", "_5930_", "_5931_",
   "_5932_", "_5933_", "_5934_", "_5935_", "_5936_", "_5937_", "_5938_", "_5939_",
   "_5940_", "_5941_", "_5942_", "_5943_", "_5944_", "_5945_", "_5946_", "_5947_",
@@ -47,7 +46,7 @@ except = [
   "place4291", "place4292", "place4293", "place4396", "place5029", "place5030", "wire6222", "wire6223",
   "wire6224",
 ]
-reason = "fill is removed and placed again around the new cells; the listed cells are the combinational cells and buffers that the patch leaves without a load, removed by the patch step"
+reason = "the listed cells are the combinational cells and buffers that the patch leaves without a load, removed by the patch step"
 
 # The ECO's own targets against the released top
 # Cells added: the patch's 151 copied cells and 14 registers, the hold

@@ -152,7 +152,25 @@ if {[llength $unrouted]} {
 }
 
 filler_placement $fill_cells
+# The released final database is read back from its DEF and keeps no
+# global connection rules, so global_connect alone left every new cell's
+# supply pins open (run r14's first sign-off: sign-off's IR could not count
+# 301 cells). The rules are the top's floorplan rules.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+puts $report "open supplies  $open_supplies supply pins on no net"
+if {$open_supplies} {
+  error "ECO: $open_supplies supply pins on no net"
+}
 check_placement
 
 # Saved before the extraction below, which drops the router's patches
