@@ -111,6 +111,27 @@ from it. The offsets are a stand-in for the partitions' registers in the
 top's own sign-off only, and flat timing is the check that binds. An SoC
 must not copy them into its own constraints (see the integration notes).
 
+The release 1.1 ECO routes the top again on its placement (run r14). Its
+first full ECO, whose netlist still had the undriven loads that commit
+9cb64e8 fixes, gives these means from the same script (``make
+power-checks-eco``):
+
+======  ===================  =====================  ======================  ==========
+corner  top registers (ps)   partition registers    every register (ps)     difference
+======  ===================  =====================  ======================  ==========
+FF      273.1 (1,350)        247.9 (13,512)         250.2 (14,862)          22.9 ps
+SS      442.4                396.3                  400.5                   42.0 ps
+======  ===================  =====================  ======================  ==========
+
+The new route brought the partitions' clock pins about 6 ps earlier at FF
+(mean 92.2 against 98.1 ps, skew 5.0 against 28.9 ps), so the offsets hold
+even less. On that layout flat timing missed hold at FF on two sample
+inputs into the capture's tap registers (``dfe_sample[0]`` to
+``u_capture.tap_sample[0]``, -3.4 ps, and ``dfe_sample[162]``, -2.7 ps),
+while the top's own sign-off timing passed with the offsets. The ECO's
+repair step judges hold with the top's SDC and so did not see them; this
+is open for release 1.1.
+
 The first flat timing of the hierarchy (runs r08 and r09) read the SDC
 before the SPEF. The reference register of each budget was then chosen on
 unannotated arrivals, and at FF it was 38 ps ahead of the mean, which showed

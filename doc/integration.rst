@@ -73,7 +73,10 @@ and 256.0 ps at FF (run r13). The 5 and 20 ps offsets in the block's own SDC
 stand in for the partitions' registers where they are blocks, and do not
 belong in the SoC's constraints. On the release layout the difference they
 stand for is 15.2 ps at FF and 34.0 ps at SS (*Partition timing budgets*),
-which flat timing covers.
+which flat timing covers. The release 1.1 ECO routes the top again and
+moves that reference (400.5 ps at SS and 250.2 ps at FF on run r14's first
+ECO layout); release 1.1 is not signed off, and its figures will come with
+its sign-off run.
 
 The pins lie in these bands (run r08's abstract, y from the south edge):
 

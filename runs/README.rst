@@ -12,7 +12,10 @@ r08 is ``make signoff`` from a clean checkout; its record says which commit
 each part came from. r10 and r11 built the top again on r08's partition.
 r12 is ``make signoff`` of commit 8102dee from a clean checkout, start to
 end, and the release run. r13 is the same for commit 0da1703, which changes
-only the flow's time-outs, and came out with r12's layout.
+only the flow's time-outs, and came out with r12's layout. r14 is the
+release 1.1 ECO of the top on r13's build (commit 2458109 with the view
+recipe of 7cdc447); its first sign-off failed, and its row gives that run's
+sign-off figures.
 
 Release 1.0 is commit 8102dee, from run r12: SIGNOFF PASS at both levels in
 ``make signoff``, then ``signoff run --release`` passing at both levels on
@@ -48,4 +51,5 @@ r12    8102dee   dpam_chain  sign-off     0.0       0.0        +4.1       0     
 r12    8102dee   dpam_top    sign-off     0.0       0.0        +8.9       0           0      1,766 + 57,874              `r12 <r12-make-signoff.rst>`_
 r13    0da1703   dpam_chain  sign-off     0.0       0.0        +4.1       0           0      3,232 + 2,809               `r13 <r13-make-signoff.rst>`_
 r13    0da1703   dpam_top    sign-off     0.0       0.0        +8.9       0           0      1,766 + 57,874              `r13 <r13-make-signoff.rst>`_
+r14    2458109+  dpam_top    ECO          0.0       0.0        +11.3      0           0      1,786 + 57,874              `r14 <r14-top-eco.rst>`_
 =====  ========  ==========  ===========  ========  =========  =========  ==========  =====  ==========================  =====================================
