@@ -15,8 +15,9 @@ the level routed whole on the unchanged placement with 0 router markers, no
 start cell moved. Its first sign-off failed: the patch left the 14 new
 registers' loads undriven, and every new and fill cell's supply pins open,
 and flat timing missed hold by 3.4 ps at FF. The first two are fixed in
-commits 9cb64e8 and c4bb860; the ECO's steps of those commits had not ended
-when this record was written. **Release 1.1 is not signed off.**
+commits 9cb64e8 and c4bb860; a run of the ECO's steps with both fixes was
+started and stopped unfinished (its patch step checked: no undriven input
+pin among 24,938). **Release 1.1 is not signed off.**
 
 Trials of the incremental route
 -------------------------------

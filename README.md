@@ -161,9 +161,9 @@ Open:
   sign-off run of the partition on its GDS (the partition's run of r13 is
   in r13's folder), which also left the partitions' power out of the top's
   figure (54.6 mW against 341.7 in r13); record failed for want of a row,
-  since the figures of this defective netlist were not committed. The
-  ECO's steps with both fixes were running at landing and are not signed
-  off.
+  since the figures of this defective netlist were not committed. A run
+  of the ECO's steps with both fixes was started and stopped unfinished in
+  its patch step's detailed route; nothing of it is recorded or signed off.
 - Flat timing of run r14's ECO layout misses hold at FF by 3.4 ps and 2.7
   ps on two sample inputs into the capture's tap registers
   (`dfe_sample[0]`, `dfe_sample[162]`); the top's own sign-off timing
