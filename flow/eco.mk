@@ -92,10 +92,31 @@ build/eco/dpam_top/eco_2_route.odb: build/eco/stamps/patch.sha
 	  ECO_PATCH=build/dpam_top/eco_patch.txt ECO_SCAN_REPORT=$(CURDIR)/build/dpam_top/reports/scan_chains.txt)
 	@cat build/eco/dpam_top/reports/eco_patch.rpt | grep -v "^removed \|^moved \|^clock \|^scan "
 
+# Mean clk arrival inside the released partition at FF and SS, from its
+# routed netlist and SPEF, for the repair's input hold reference
+STA ?= sta
+eco_partition_clock := $(foreach corner,fast slow,build/eco/dpam_top/reports/partition_clock_$(corner).txt)
+
+build/eco/stamps/partition_clock.sha: build/views/dpam_chain/dpam_chain.v FORCE
+	$(call stamp,$@,flow/eco/partition_clock.tcl flow/lib/platform.tcl build/views/dpam_chain/dpam_chain.v \
+	  build/views/dpam_chain/view.sdc build/views/dpam_chain/dpam_chain_fast.spef build/views/dpam_chain/dpam_chain_slow.spef)
+
+$(eco_partition_clock) &: build/eco/stamps/partition_clock.sha
+	@mkdir -p build/eco/dpam_top/reports build/eco/dpam_top/logs
+	@for corner in fast slow; do \
+	  ECO_CORNER=$$corner ECO_CHAIN_NETLIST=build/views/dpam_chain/dpam_chain.v \
+	    ECO_CHAIN_SPEF=build/views/dpam_chain/dpam_chain_$$corner.spef ECO_CHAIN_SDC=build/views/dpam_chain/view.sdc \
+	    ECO_OUT=build/eco/dpam_top/reports/partition_clock_$$corner.txt \
+	    timeout $(UTILITY_TIMEOUT) $(STA) -no_init -exit flow/eco/partition_clock.tcl \
+	    > build/eco/dpam_top/logs/partition_clock_$$corner.log 2>&1 \
+	    || { tail -n 20 build/eco/dpam_top/logs/partition_clock_$$corner.log; exit 1; }; \
+	  cat build/eco/dpam_top/reports/partition_clock_$$corner.txt; \
+	done
+
 # Slew, capacitance and hold repair on the extracted wires, then fill
-build/eco/stamps/repair.sha: build/eco/dpam_top/eco_2_route.odb FORCE
+build/eco/stamps/repair.sha: build/eco/dpam_top/eco_2_route.odb $(eco_partition_clock) FORCE
 	$(call stamp,$@,flow/eco/repair.tcl flow/eco/lib.tcl $(dpam_top_setup) flow/lib/clock.tcl scripts/clock_report.tcl \
-	  constraints/dpam_top.func.sdc build/eco/dpam_top/eco_2_route.odb)
+	  constraints/dpam_top.func.sdc build/eco/dpam_top/eco_2_route.odb $(eco_partition_clock))
 
 build/eco/dpam_top/5_eco.odb: build/eco/stamps/repair.sha
 	$(call eco_stage,repair,flow/eco/repair.tcl)

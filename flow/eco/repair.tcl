@@ -61,8 +61,81 @@ proc eco_net_pins {} {
   return $pins
 }
 
+# Sample and scan input hold from the mean clk arrival over every register.
+# The top's SDC counts the input budgets from a top register near the mean of
+# the top's registers and lowers the minimum input delays by a fixed offset
+# for the partitions' registers, which the top sees as blocks. Flat timing of
+# the hierarchy counts from the mean over every register, and on run r14's
+# first ECO layout it missed hold at FF on two samples into the capture's tap
+# registers that the repair, with the fixed offset, did not see. Here the
+# mean over every register is the top's registers' arrivals (SRAMs included,
+# as flat timing counts them) and, for each partition, the arrival at its clk
+# pin plus the mean over its registers counted from that pin
+# (partition_clock.tcl). The minimum input delays of dfe_* and scan_in* are
+# then set from the SDC's own reference register to that mean, at FF, where
+# hold binds.
+proc eco_input_hold_offset {report} {
+  global out corners
+  set internal [dict create]
+  set chain_registers 0
+  foreach corner $corners {
+    set file $out/reports/partition_clock_$corner.txt
+    if {![file readable $file] || ![regexp {registers (\d+) mean_ps ([-0-9.]+)} [read [open $file]] -> count mean]} {
+      error "ECO: no partition clock figure in $file"
+    }
+    dict set internal $corner $mean
+    set chain_registers $count
+  }
+  set labels [array names ::clock_arrival::chosen clk,*]
+  if {[llength $labels] != 1} {
+    error "ECO: the SDC's clk reference register is not known ($labels)"
+  }
+  set ref_pin $::clock_arrival::chosen([lindex $labels 0])
+  # latencies brings the timing up to date first; path arrivals read
+  # before that are empty
+  set latencies [dict get [::clock_arrival::latencies [list dpam_chain]] clk]
+  set ref [::clock_arrival::at_vertex [lindex [$ref_pin vertices] 0] rise 1]
+  set partitions [get_cells -filter "ref_name == dpam_chain" *]
+  if {[llength $partitions] != 4} {
+    error "ECO: [llength $partitions] partitions found, not 4"
+  }
+  set offsets [dict create]
+  foreach corner $corners {
+    set sum 0.0
+    set top 0
+    dict for {pin times} $latencies {
+      set sum [expr {$sum + [sta::time_sta_ui [dict get $times $corner]]}]
+      incr top
+    }
+    set top_mean [expr {$sum / $top}]
+    set pin_sum 0.0
+    foreach inst $partitions {
+      set pin [get_pins [get_full_name $inst]/clk]
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      set pin_sum [expr {$pin_sum + [sta::time_sta_ui [dict get $times clk $corner]]}]
+    }
+    set pin_mean [expr {$pin_sum / [llength $partitions]}]
+    set chains [expr {[llength $partitions] * $chain_registers}]
+    set all_mean [expr {($sum + $chains * ($pin_mean + [dict get $internal $corner])) / ($top + $chains)}]
+    set ref_time [sta::time_sta_ui [dict get $ref clk $corner]]
+    dict set offsets $corner [expr {$ref_time - $all_mean}]
+    puts $report [format "clk means      %s: reference register %.1f ps, top registers %.1f ps (%d), partition clk pins %.1f ps + %.1f ps inside (%d registers), every register %.1f ps, offset %.1f ps" \
+      $corner $ref_time $top_mean $top $pin_mean [dict get $internal $corner] $chains $all_mean [dict get $offsets $corner]]
+  }
+  set offset [dict get $offsets fast]
+  if {$offset < 0} {
+    set offset 0.0
+  }
+  foreach ports {dfe_* scan_in*} {
+    set_input_delay -clock clk -reference_pin $ref_pin -min [format %.1f [expr {-$offset}]] [get_ports $ports]
+  }
+  puts $report [format "input hold     dfe_* and scan_in* minimum input delay -%.1f ps from the SDC's reference register (fast corner's offset; the SDC has -5)" $offset]
+  flush $report
+}
+
 set report [open $out/reports/eco_repair.rpt w]
 eco_extract $out/logs/eco_repair_before.spef
+eco_input_hold_offset $report
 lassign [eco_slack] setup hold
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $out/reports/eco_repair_hold_before.rpt
 report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $out/reports/eco_repair_setup_before.rpt
