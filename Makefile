@@ -102,8 +102,10 @@ signoff-run-scripts: top-final top-views
 	-$(MAKE) -j1 reset-x; echo "reset-x exit $$?" >> build/signoff/summary.txt
 	-$(MAKE) -j1 -k power-checks; echo "power-checks exit $$?" >> build/signoff/summary.txt
 
-# The ECO top: its steps, its sign-off, then the scripts on its netlist
-signoff-run-eco: top-final
+# The ECO top: its steps, its sign-off, then the scripts on its netlist.
+# Its sign-off's levels check reads the partition's sign-off run, so that
+# run ends first (it ends during the top's routing in any case).
+signoff-run-eco: top-final signoff-run-chain
 	-$(MAKE) --no-print-directory eco && signoff run signoff/dpam_top_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/dpam_top-eco; \
 	  echo "dpam_top-eco exit $$?" >> build/signoff/summary.txt
 	-$(MAKE) -j1 scan-shift-eco; echo "scan-shift-eco exit $$?" >> build/signoff/summary.txt
