@@ -38,3 +38,23 @@ dpam_top,setup_slack_ns,0.032582
 dpam_top,synth_cells,5254
 dpam_top,timed_endpoints,11172
 dpam_top,wire_length_um,242360
+dpam_top-eco,bench_chain_gsps,2.2502
+dpam_top-eco,bench_cycles,19908
+dpam_top-eco,bench_full_end_ns,16277.9
+dpam_top-eco,bench_full_start_ns,14944.7
+dpam_top-eco,bench_idle_end_ns,17671.6
+dpam_top-eco,bench_idle_start_ns,16306.4
+dpam_top-eco,bench_latency_cycles,17
+dpam_top-eco,cell_area_um2,1785.57
+dpam_top-eco,core_area_um2,96930.8
+dpam_top-eco,die_area_um2,100000
+dpam_top-eco,excepted_endpoints,8
+dpam_top-eco,exceptions,8
+dpam_top-eco,hold_slack_ns,0.012939
+dpam_top-eco,max_delays_ns,2.6664
+dpam_top-eco,period_ns,0.8888
+dpam_top-eco,power_mw,341.727
+dpam_top-eco,setup_slack_ns,0.031681
+dpam_top-eco,synth_cells,5328
+dpam_top-eco,timed_endpoints,11228
+dpam_top-eco,wire_length_um,244265
