@@ -220,10 +220,11 @@ interface specification, and is a defect of release 1.0 as well.
        SRAMs' ``ce_in`` pins are among its 48 changed endpoints.
      - sign-off equiv at ``dpam_top-eco``; ``+test=decimate_stop`` reads
        the entries at and above COUNT after each stop
-     - bench: passes. equiv: open. On run r14's first ECO it failed on 30
-       registers and the four ``ce_in`` pins, because the patch left the new
-       registers' loads undriven (fixed in commit 9cb64e8, not yet signed
-       off)
+     - bench: passes. equiv: passes on run r15's ECO (``signoff run
+       signoff/dpam_top_eco.toml --release``), as do rtl and the gate-level
+       runs. On run r14's first ECO it failed on 30 registers and the four
+       ``ce_in`` pins, because the patch left the new registers' loads
+       undriven (fixed in commit 9cb64e8)
    * - E3
      - At d = 7 and full rate a capture spans 130,944 cycles, so the 16-bit
        stamp wraps and two entries can carry the same stamp.
@@ -242,8 +243,8 @@ interface specification, and is a defect of release 1.0 as well.
      - The ECO writes its own scan report for its netlist, and make passes
        it to the scan shift script.
      - ``make scan-shift-eco``
-     - passes on run r14's ECO netlist: 18 chains, chain 16 at 1,342
-       registers with the 14 new ones
+     - passes on run r14's and run r15's ECO netlists: 18 chains, chain 16
+       with the 14 new registers
    * - E5
      - New flops on the capture clock placed away from the existing leaves
        repeat the clock-pin slew miss of run r09. Resizing for slew can move
@@ -253,10 +254,10 @@ interface specification, and is a defect of release 1.0 as well.
        beside its buffer if it lies over 40 um away. Start cells are locked
        while the new cells are legalized, and slew is repaired by buffering.
      - sign-off clocks and frozen at ``dpam_top-eco``
-     - run r14: the 11 capture flops 29.2 to 29.5 um from their leaf's
-       buffer, the 3 register-file flops 3.3 um, none moved; sign-off's
-       clocks passed and frozen placement found no start cell moved. Open
-       until the ECO of commit 9cb64e8 is signed off
+     - run r15: the 11 capture flops 26.2 to 29.4 um from their leaf's
+       buffer, the 3 register-file flops 5.2 to 5.3 um, none moved;
+       sign-off's clocks and frozen passed, with no start cell moved, in
+       the release run of run r15 (run r14's first sign-off found the same)
    * - E6
      - A pair that leaves the capture's delay line in the cycle in which a
        stop takes effect is written to entry COUNT, which COUNT does not

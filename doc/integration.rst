@@ -74,9 +74,11 @@ stand in for the partitions' registers where they are blocks, and do not
 belong in the SoC's constraints. On the release layout the difference they
 stand for is 15.2 ps at FF and 34.0 ps at SS (*Partition timing budgets*),
 which flat timing covers. The release 1.1 ECO routes the top again and
-moves that reference (400.5 ps at SS and 250.2 ps at FF on run r14's first
-ECO layout); release 1.1 is not signed off, and its figures will come with
-its sign-off run.
+moves that reference to 400.1 ps at SS and 250.0 ps at FF (run r15), and
+its repair step derives the offset from the layout that it repairs
+(*Partition timing budgets*). For release 1.1 the SoC's constraints should
+use those two figures with a minimum input delay of 0 ps on ``dfe_*`` and
+``scan_in*``; flat timing of that layout meets hold with +1.6 ps at FF.
 
 The pins lie in these bands (run r08's abstract, y from the south edge):
 

@@ -15,7 +15,9 @@ end, and the release run. r13 is the same for commit 0da1703, which changes
 only the flow's time-outs, and came out with r12's layout. r14 is the
 release 1.1 ECO of the top on r13's build (commit 2458109 with the view
 recipe of 7cdc447); its first sign-off failed, and its row gives that run's
-sign-off figures.
+sign-off figures. r15 is the ECO again on r13's build with the fixes of
+commits 9cb64e8 (patch), c4bb860 and 9902458 (repair), and its release
+sign-off run passed (SIGNOFF PASS ``dpam_top-eco``).
 
 Release 1.0 is commit 8102dee, from run r12: SIGNOFF PASS at both levels in
 ``make signoff``, then ``signoff run --release`` passing at both levels on
@@ -52,4 +54,5 @@ r12    8102dee   dpam_top    sign-off     0.0       0.0        +8.9       0     
 r13    0da1703   dpam_chain  sign-off     0.0       0.0        +4.1       0           0      3,232 + 2,809               `r13 <r13-make-signoff.rst>`_
 r13    0da1703   dpam_top    sign-off     0.0       0.0        +8.9       0           0      1,766 + 57,874              `r13 <r13-make-signoff.rst>`_
 r14    2458109+  dpam_top    ECO          0.0       0.0        +11.3      0           0      1,786 + 57,874              `r14 <r14-top-eco.rst>`_
+r15    9902458+  dpam_top    ECO          0.0       0.0        +12.9      0           0      1,786 + 57,874              `r15 <r15-top-eco-signoff.rst>`_
 =====  ========  ==========  ===========  ========  =========  =========  ==========  =====  ==========================  =====================================

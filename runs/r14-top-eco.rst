@@ -133,14 +133,14 @@ The clock tree's arrivals after the final stage (``reports/final_clock.rpt``,
 ps; release 1.0 in brackets). Routing the level again moved the
 partitions' clock pins at FF closer together:
 
-======  ====================  =====  =============  ==============  =============
-clock   sinks                 count  mean, FF       skew, FF        mean, SS
-======  ====================  =====  =============  ==============  =============
-clk     partitions            4      92.2 (98.1)    5.0 (28.9)      143.9 (148.6)
-clk     registers             1342   273.3 (271.5)  48.3 (48.3)     443.1 (440.8)
-clk     SRAMs                 8      299.6 (295.7)  46.9 (48.9)     475.9 (471.1)
-axi_clk registers             102    276.9 (276.5)  3.1 (2.9)       475.2 (474.6)
-======  ====================  =====  =============  ==============  =============
+=======  ====================  =====  =============  ==============  =============
+clock    sinks                 count  mean, FF       skew, FF        mean, SS
+=======  ====================  =====  =============  ==============  =============
+clk      partitions            4      92.2 (98.1)    5.0 (28.9)      143.9 (148.6)
+clk      registers             1342   273.3 (271.5)  48.3 (48.3)     443.1 (440.8)
+clk      SRAMs                 8      299.6 (295.7)  46.9 (48.9)     475.9 (471.1)
+axi_clk  registers             102    276.9 (276.5)  3.1 (2.9)       475.2 (474.6)
+=======  ====================  =====  =============  ==============  =============
 
 .. image:: images/r14_dpam_top_eco_route.png
    :width: 160

@@ -47,14 +47,16 @@ decimation as an ECO of the released top (`eco/`, `flow/eco/`,
 drops (`make ir-total`) and the project's second IR model is dropped, the
 flat timing script also prints the mean clock arrival by register group,
 and the layout pictures are drawn without text. Nothing that the released
-levels are built from has changed. The ECO now runs end to end (run r14,
-`runs/r14-top-eco.rst`): patch, route, repair, final and views on the
-released database gave 0 router markers, no moved start cell, setup +33.3 ps
-and hold +11.8 ps in the flow's own timing. Its first sign-off failed
-(structure, equiv, rtl, gate-level simulation, IR, grid, frozen, levels, record), and
-flat timing missed hold by 3.4 ps at FF: the patch step had left the 14 new
-registers' loads undriven and every new and fill cell's supply pins open,
-which commits 9cb64e8 and c4bb860 fix. Release 1.1 is not signed off.
+levels are built from has changed. The ECO's layout is signed off on
+run r13's build (run r15, `runs/r15-top-eco-signoff.rst`): `signoff run
+signoff/dpam_top_eco.toml --release` gives `SIGNOFF PASS dpam_top-eco: 31
+passed; not applicable: antenna, rebuilt, faults`, with 300 cells added,
+89 removed, none moved or resized, 11,900 nets rerouted, setup +31.7 ps and
+hold +12.9 ps against release 1.0's +32.6 and +8.9 ps, and every project
+script passes on its netlist (flat timing with +1.6 ps of hold at FF).
+Release 1.1 is not declared: its done criterion is one `make signoff` from
+a clean checkout with the ECO, whose run (r16) had not ended when these
+figures were committed.
 
 **RTL freeze** is at commit 002dca5: the RTL of both levels (`rtl/`) has
 not changed since. A later RTL change needs a reason from a report, a
@@ -127,7 +129,8 @@ Closed:
 
 Open:
 - Release 1.1 (capture decimation as an ECO of the released top) is not
-  signed off. Done: the interface specification, the RTL patch and the
+  released: its ECO layout passes sign-off on run r13's build (run r15),
+  and the clean `make signoff` with the ECO is open. Done: the interface specification, the RTL patch and the
   testbench patch in `eco/` (12 runs pass, 100% lines and branches, mutants
   29 of 30 and 20 of 20 with the gated-clock bench), the review rows E1 to
   E6 (`doc/design_review.rst`), the ECO's make steps (`flow/eco.mk`,
@@ -143,42 +146,30 @@ Open:
   left 10,378 nets open). The ECO keeps every start cell's place and the
   clock tree's cells, and routes the level as the top's route stage did:
   0 markers, no moved cell. So every net is routed again (sign-off counts
-  11,899 nets whose wires differ from the release's; goal `nets_rerouted`
-  at most 18,000), against the issue's incremental route.
-- Run r14's first sign-off of the ECO top (`signoff run
-  signoff/dpam_top_eco.toml --release` on the ECO of commit 2458109 with
-  the view fix of 7cdc447): `SIGNOFF FAIL dpam_top-eco (not signed off): 22 passed; failed: gatesim, equiv, rtl, structure, frozen, grid, ir, levels, record; not applicable: antenna, rebuilt, faults`. DRC, LVS, routing, slack (setup +33.3 ps, hold +11.3 ps), clocks and the ECO's goals passed (cells added 301, removed 89, moved 0, resized 0, nets rerouted 11,899). The 14 new registers drove nets
-  without their loads, since a pin reference made a net before the
-  register's own output net was connected: sign-off's structure check named
-  the 14 undriven pins, and equivalence (30 registers and the four capture
-  SRAM enables against the synthesized netlist), rtl and the gate-level
-  runs failed with it. Commit 9cb64e8 merges such nets; its patch database
-  has no undriven input pin. IR and grid failed because every new and fill
-  cell's supply pins were on no net (the released final database keeps no
-  global connection rules); commit c4bb860 gives the repair step the top's
-  rules and fails it on an open supply pin. The frozen exception for fill
-  matched nothing and is gone. Levels failed because this build had no
-  sign-off run of the partition on its GDS (the partition's run of r13 is
-  in r13's folder), which also left the partitions' power out of the top's
-  figure (54.6 mW against 341.7 in r13); record failed for want of a row,
-  since the figures of this defective netlist were not committed. A run
-  of the ECO's steps with both fixes was started and stopped unfinished in
-  its patch step's detailed route; nothing of it is recorded or signed off.
-- Flat timing of run r14's ECO layout misses hold at FF by 3.4 ps and 2.7
-  ps on two sample inputs into the capture's tap registers
-  (`dfe_sample[0]`, `dfe_sample[162]`); the top's own sign-off timing
-  passed. Routing the level again brought the partitions' clock pins 6 ps
-  earlier at FF, and the ECO's repair judges hold with the top's SDC only
-  (`doc/budgets.rst`). Open.
-- `make signoff` now runs the ECO and its checks, so on main it fails
-  until release 1.1 passes; commit 0da1703 (release 1.0.1) still builds
-  and signs off the released levels alone.
-- Not done for 1.1: sign-off of the ECO with the fixes, the ECO's record in
-  `runs/signoff.csv`, `make ir-total` with the ECO top, a clean `make
-  signoff` with the ECO, the release run and `make handoff-eco`. On run
-  r14's ECO netlist and patched RTL, scan shift through every chain, the
-  four-state reset, idle power (5.33% of full load) and size passed (`make
-  scan-shift-eco`, `make reset-x-eco`, `make power-checks-eco`).
+  11,900 nets whose wires differ from the release's in run r15; goal
+  `nets_rerouted` at most 18,000), against the issue's incremental route.
+- Run r14's first sign-off of the ECO top failed (structure, equiv, rtl,
+  gate-level simulation, IR, grid, frozen, levels, record): the patch left
+  the 14 new registers' loads undriven and every new and fill cell's
+  supply pins open, and flat timing missed hold by 3.4 ps at FF on two
+  sample inputs into the capture's tap registers. Commits 9cb64e8 and
+  c4bb860 fix the first two; commit 9902458 gives the ECO's repair the
+  mean clock arrival over every register, partitions included, as the
+  reference of the sample and scan inputs' hold, derived on the layout
+  that it repairs (`doc/budgets.rst`). Run r15, the ECO with all three,
+  passes sign-off with `--release` and every project script.
+- Weak on run r15: flat hold at FF is met by 1.6 ps, less than the repair's
+  5 ps margin, because the repair fixes hold before its last whole route
+  and does not check it against the flat reference after it; the repair
+  uses the FF offset at SS too (flat hold at SS +11.6 ps).
+- `make signoff` now runs the ECO and its checks. A clean `make signoff`
+  of commit cfc9b16 with the ECO (run r16) was started in a clean clone;
+  its partition passed sign-off, and the rest had not ended when these
+  figures were committed. The `--release` runs at `dpam_chain` and
+  `dpam_top-eco` on that build and its `make handoff-eco` are open, as is
+  the README's and `doc/`'s declaration of release 1.1 at that commit.
+  Commit 0da1703 (release 1.0.1) still builds and signs off the released
+  levels alone.
 - Release 1.0 and 1.0.1 write capture entry COUNT when a stop takes effect
   in the cycle in which a pair leaves the capture's delay line (review row
   E6). Release 1.1 fixes it; the interface specification states it.
@@ -212,7 +203,7 @@ with its Python module, Python 3 and GNU make, and ORFS's ASAP7 platform at
 | `make early` | early sign-off of the placed partition and the synthesized top |
 | `make chain-eco`, `make top-eco` | the routed level repaired on extracted wires where it misses (`flow/stages/eco.tcl`, settings in `flow/LEVEL/eco.tcl`) |
 | `make chain-final`, `make top-final`, `make views` | GDS of each level and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/views/` |
-| `make signoff` | both levels to GDS, `signoff run` at each level and the project's scripts, then the ECO top of release 1.1 with its own sign-off and scripts, in one make process (`-j4`: the top's placement beside the partition's routing, each sign-off beside the next build; 3 h 22 min to 3 h 49 min in runs r12 and r13 without the ECO, whose steps took about 103 minutes in run r14); it fails when any part fails or did not run |
+| `make signoff` | both levels to GDS, `signoff run` at each level and the project's scripts, then the ECO top of release 1.1 with its own sign-off and scripts, in one make process (`-j4`: the top's placement beside the partition's routing, each sign-off beside the next build; 3 h 22 min to 3 h 49 min in runs r12 and r13 without the ECO, whose steps took 111 minutes in run r15: patch 51, repair 56, final and views 4); it fails when any part fails or did not run |
 | `make chain-check` | the placed partition against its floorplan and scan targets |
 | `make pictures` | layout pictures of both GDS and congestion maps of the route stage's global route |
 | `make scan-shift`, `make reset-x`, `make power-checks`, `make ir-total` | the project's scripts on the final netlists, and the whole-path IR from both levels' sign-off reports (also run by `make signoff`) |
