@@ -101,13 +101,14 @@ def need_figure(figures, name, path):
 # Sign-off of one level
 
 class Level:
-    def __init__(self, name, folder):
+    def __init__(self, name, folder, report_name=None):
         self.name = name
+        self.report_name = report_name or name
         self.folder = folder
         self.report_path = os.path.join(folder, "report.json")
         report = read_json(self.report_path)
-        if report.get("name") != name:
-            fail(f"{self.report_path} is the report of {report.get('name')!r}, not {name}")
+        if report.get("name") != self.report_name:
+            fail(f"{self.report_path} is the report of {report.get('name')!r}, not {self.report_name}")
         self.verdict = need(report, "verdict", self.report_path)
         self.figures = need(report, "figures", self.report_path)
         self.checks = need(report, "checks", self.report_path)
@@ -234,7 +235,10 @@ def flat_timing(folder):
     for mode in ("func", "shift"):
         for corner in ("slow", "fast"):
             log = os.path.join(folder, f"{corner}_{mode}.log")
-            figures = figure_lines(log, [rf"flat_{corner}_{mode}_(setup|hold)_(wns|tns)_ps"])
+            # The mean clock arrivals by register group (function mode) are
+            # read in doc/budgets.rst, not tabled here
+            figures = figure_lines(log, [rf"flat_{corner}_{mode}_(setup|hold)_(wns|tns)_ps",
+                                         rf"flat_{corner}_clk_(mean_arrival_(top|partition|all)|partition_offset)_ps"])
             verdicts = re.findall(rf"^flat timing {corner} {mode} (PASS|FAIL)$", read_text(log), re.M)
             if len(verdicts) != 1:
                 fail(f"{log}: no verdict line 'flat timing {corner} {mode} PASS' or FAIL")
@@ -515,9 +519,11 @@ def page(args, levels, ir, idle, timing, flat, power, supply):
            "Do not edit.", ""]
     out += heading(f"Bangassou-DPAM results, run {args.run}", "=")
     out += [f"These are the figures of run {args.run} (commit {args.commit}) for the partition ``dpam_chain`` "
-            f"and the top ``dpam_top``. They are read from the sign-off folders of both levels and from the "
+            f"and the top ``{top.name}`` (sign-off configuration ``{top.report_name}``). They are read from the "
+            f"sign-off folders of both levels and from the "
             f"folders of our own idle-power, IR and flat-timing scripts, and each table names its files. "
-            f"Sign-off's verdict was {chain.verdict} for ``dpam_chain`` and {top.verdict} for ``dpam_top``.", "",
+            f"Sign-off's verdict was {chain.verdict} for ``dpam_chain`` and {top.verdict} for "
+            f"``{top.report_name}``.", "",
             "Figures that rest on the SRAM power figures or on the SRAMs' typical-only timing views are "
             "marked as estimates.", ""]
 
@@ -688,6 +694,8 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--chain", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--top-name", default="dpam_top",
+                        help="the name in the top's sign-off report: dpam_top, or dpam_top-eco for the ECO top")
     parser.add_argument("--power", required=True)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--results", required=True)
@@ -697,7 +705,7 @@ def main():
         fail("the run and the commit must be named")
 
     # Reports and logs first, so a bad one stops the run before the maps
-    levels = (Level("dpam_chain", args.chain), Level("dpam_top", args.top))
+    levels = (Level("dpam_chain", args.chain), Level("dpam_top", args.top, args.top_name))
     chain, top = levels
     timing = {level.name: level_timing(level) for level in levels}
     supply = supply_volts(top)

@@ -4,6 +4,7 @@
 # made it (HEAD unless told).
 FIGURES_CHAIN ?= build/signoff/dpam_chain
 FIGURES_TOP ?= build/signoff/dpam_top
+FIGURES_TOP_NAME ?= dpam_top
 FIGURES_POWER ?= build/power/final
 FIGURES_FLAT ?= build/flat/final
 FIGURES_RESULTS ?= doc/results.rst
@@ -13,12 +14,20 @@ COMMIT ?= $(shell git rev-parse --short HEAD)
 
 # $(call figures_run,RUN,CHAIN,POWER,RESULTS,IMAGES)
 figures_run = $(PYTHON_EXE) scripts/figures.py --run "$(1)" --commit "$(COMMIT)" \
-  --chain $(2) --top $(FIGURES_TOP) --power $(3) --flat $(FIGURES_FLAT) \
+  --chain $(2) --top $(FIGURES_TOP) --top-name $(FIGURES_TOP_NAME) --power $(3) --flat $(FIGURES_FLAT) \
   --results $(4) --images $(5)
 
 figures:
 	@if [ -z "$(RUN)" ]; then echo "figures: name the run, for example make figures RUN=r08"; exit 1; fi
 	@$(call figures_run,$(RUN),$(FIGURES_CHAIN),$(FIGURES_POWER),$(FIGURES_RESULTS),$(FIGURES_IMAGES))
+
+# Release 1.1: the same page for the ECO top, beside release 1.0's
+figures-eco:
+	@$(MAKE) --no-print-directory figures FIGURES_TOP=build/signoff/dpam_top-eco FIGURES_TOP_NAME=dpam_top-eco \
+	  FIGURES_POWER=build/power/eco FIGURES_FLAT=build/flat/eco FIGURES_RESULTS=doc/results-eco.rst \
+	  FIGURES_IMAGES=doc/images/eco
+
+.PHONY: figures-eco
 
 # $(call figures_copy,FOLDER,COPY,BROKEN,CASE): COPY links every entry of
 # FOLDER but BROKEN, which is the file CASE from tests/cases

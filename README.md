@@ -211,7 +211,7 @@ with its Python module, Python 3 and GNU make, and ORFS's ASAP7 platform at
 | `make eco-sources`, `make eco-diff`, `make eco-patch`, `make eco-repair`, `make eco-final`, `make eco-views`, `make eco` | release 1.1: the patches applied to a copy, the changed endpoints, and the ECO's steps on the released top database in `build/eco/` (`make eco` runs them all and checks the removed cells against the sign-off configuration; `make eco-diff-bad` and `make eco-except-bad` show those checks failing) |
 | `make scan-shift-eco`, `make reset-x-eco`, `make power-checks-eco`, `make handoff-eco` | the project's scripts on the ECO top's netlist and the patched RTL, and its hand-off set in `build/handoff-eco/` |
 | `make handoff` | the hand-off set of one `make signoff` build in `build/handoff/`: merged top GDS, LEF and Liberty of both levels at three corners, netlists, SPEF, SDC and a manifest with checksums and instance counts (`make handoff-bad` shows its check failing) |
-| `make figures RUN=NAME` | IR, power and timing tables and maps of one run into `doc/results.rst` and `doc/images/` (`make figures-bad` shows it failing) |
+| `make figures RUN=NAME` | IR, power and timing tables and maps of one run into `doc/results.rst` and `doc/images/` (`make figures-bad` shows it failing); `make figures-eco RUN=NAME` the same for the ECO top into `doc/results-eco.rst` and `doc/images/eco/` |
 
 `build/` holds every result and is not committed; `make` rebuilds it from the
 committed files. Run records are in `runs/`.
