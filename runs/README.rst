@@ -17,7 +17,15 @@ release 1.1 ECO of the top on r13's build (commit 2458109 with the view
 recipe of 7cdc447); its first sign-off failed, and its row gives that run's
 sign-off figures. r15 is the ECO again on r13's build with the fixes of
 commits 9cb64e8 (patch), c4bb860 and 9902458 (repair), and its release
-sign-off run passed (SIGNOFF PASS ``dpam_top-eco``).
+sign-off run passed (SIGNOFF PASS ``dpam_top-eco``). r16 is ``make signoff`` of
+commit cfc9b16, fast-forwarded to c9509ad before any part read the changed
+file, from a clean checkout with the ECO, and the release runs.
+
+Release 1.1 is commit c9509ad, from run r16: SIGNOFF PASS at
+``dpam_chain``, ``dpam_top`` and ``dpam_top-eco`` in ``make signoff``, every
+project script on both tops, then ``signoff run --release`` passing at
+``dpam_chain`` and ``dpam_top-eco`` and ``make handoff-eco`` on the same
+build.
 
 Release 1.0 is commit 8102dee, from run r12: SIGNOFF PASS at both levels in
 ``make signoff``, then ``signoff run --release`` passing at both levels on
@@ -55,4 +63,5 @@ r13    0da1703   dpam_chain  sign-off     0.0       0.0        +4.1       0     
 r13    0da1703   dpam_top    sign-off     0.0       0.0        +8.9       0           0      1,766 + 57,874              `r13 <r13-make-signoff.rst>`_
 r14    2458109+  dpam_top    ECO          0.0       0.0        +11.3      0           0      1,786 + 57,874              `r14 <r14-top-eco.rst>`_
 r15    9902458+  dpam_top    ECO          0.0       0.0        +12.9      0           0      1,786 + 57,874              `r15 <r15-top-eco-signoff.rst>`_
+r16    c9509ad   dpam_top    ECO          0.0       0.0        +12.9      0           0      1,786 + 57,874              `r16 <r16-make-signoff-eco.rst>`_
 =====  ========  ==========  ===========  ========  =========  =========  ==========  =====  ==========================  =====================================

@@ -9,7 +9,41 @@ placed four times under `dpam_top`, which adds an AXI4-Lite register port, a
 table loader and a capture buffer. The block is built in ASAP7 at 1.125 GHz
 with 40 SRAMs.
 
-<img src="runs/images/r13_dpam_top_route.png" width="160" alt="dpam_top routed (run r13)">
+<img src="runs/images/r15_dpam_top_eco_route.png" width="160" alt="dpam_top of release 1.1 routed (runs r15 and r16)">
+
+**Release 1.1** is commit c9509ad: capture decimation (CAP_CTRL DECIMATE,
+`doc/interface.rst`) as a functional ECO of the released top
+(`eco/`, `flow/eco/`, `signoff/dpam_top_eco.toml`), with the partition and
+its views those of release 1.0. One `make signoff` from a clean checkout
+(run r16, `runs/r16-make-signoff-eco.rst`) gave SIGNOFF PASS at
+`dpam_chain`, at `dpam_top` (1.0, unchanged) and at `dpam_top-eco`, and
+every project script passed on both tops' netlists; `signoff run --release`
+then passed at `dpam_chain` and `dpam_top-eco` on that build, and `make
+handoff-eco` built the 1.1 hand-off set (merged GDS with 4 partitions and
+40 SRAMs, views, manifest naming run r16 and the commit):
+
+```
+signoff run signoff/dpam_chain.toml --release
+SIGNOFF PASS dpam_chain: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+signoff run signoff/dpam_top_eco.toml --release
+SIGNOFF PASS dpam_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+```
+
+The ECO's figures beside release 1.0's (sign-off, run r16; its ECO
+databases are byte for byte run r15's):
+
+| figure | release 1.0 (r12, r13) | release 1.1 ECO (r16) |
+|---|---|---|
+| cells added / removed by the ECO | - | 300 / 89 (165 patch cells, 104 + 31 hold and repair buffers) |
+| start cells moved / resized | - | 0 / 0 |
+| nets rerouted | - | 11,900 (the level routed whole, 17,789 nets) |
+| setup, top (all corners, both modes) | +32.6 ps | +31.7 ps |
+| hold, top | +8.9 ps | +12.9 ps |
+| flat hold, FF / SS (function mode) | met (r13) | +1.6 / +11.6 ps |
+| wire length, top | 242,360 um | 244,265 um |
+| top cells (size report) | 15,262 | 15,473 |
+| power at peak, whole block | 341.7 mW | 341.7 mW (estimate) |
+| whole-path static IR at 1.25 x peak | VDD 2.19%, VSS 2.52% | VDD 2.19%, VSS 2.52% (estimate) |
 
 **Release 1.0.1** is commit 0da1703. It sets every stage's and script's
 time-out from recorded run times with a factor of at least 3
@@ -40,23 +74,16 @@ after the stages before the partition's route). The two route stages take
 most of it (82 and 65 minutes in r13), and the partition's route has taken
 between 79 and 93 minutes on such machines. `signoff/pending` holds no row.
 
-After commit 0da1703, main carries release 1.1 in progress: capture
-decimation as an ECO of the released top (`eco/`, `flow/eco/`,
-`signoff/dpam_top_eco.toml`), and changes to the project's scripts that
-`make signoff` runs: the whole-path IR target now reads sign-off's own
-drops (`make ir-total`) and the project's second IR model is dropped, the
-flat timing script also prints the mean clock arrival by register group,
-and the layout pictures are drawn without text. Nothing that the released
-levels are built from has changed. The ECO's layout is signed off on
-run r13's build (run r15, `runs/r15-top-eco-signoff.rst`): `signoff run
-signoff/dpam_top_eco.toml --release` gives `SIGNOFF PASS dpam_top-eco: 31
-passed; not applicable: antenna, rebuilt, faults`, with 300 cells added,
-89 removed, none moved or resized, 11,900 nets rerouted, setup +31.7 ps and
-hold +12.9 ps against release 1.0's +32.6 and +8.9 ps, and every project
-script passes on its netlist (flat timing with +1.6 ps of hold at FF).
-Release 1.1 is not declared: its done criterion is one `make signoff` from
-a clean checkout with the ECO, whose run (r16) had not ended when these
-figures were committed.
+Release 1.1 also changes the project's scripts that `make signoff` runs:
+the whole-path IR target reads sign-off's own drops (`make ir-total`) and
+the project's second IR model is dropped, the flat timing script prints
+the mean clock arrival by register group, and the layout pictures are
+drawn without text. Nothing that the released levels are built from has
+changed: `make signoff` rebuilds release 1.0's databases byte for byte
+(run r16) and signs them off with `signoff/dpam_top.toml` as before.
+`make signoff` took 6 h 7 min in run r16, on a machine shared with other
+runs for its first 2 h 50 min; the ECO adds about 2 h 10 min to the
+1.0 build (its steps 101 minutes, then its sign-off, about an hour).
 
 **RTL freeze** is at commit 002dca5: the RTL of both levels (`rtl/`) has
 not changed since. A later RTL change needs a reason from a report, a
@@ -126,19 +153,19 @@ Closed:
   read in the r13 record: its long early passes are spent on M2 and M3
   spacing in the barrels of the east third, and its tail on two markers at
   the banks' M4 pins. The layout is unchanged.
+- Release 1.1 at commit c9509ad: capture decimation as an ECO of the
+  released top (interface specification, RTL and testbench patches in
+  `eco/`, 12 bench runs, 100% lines and branches, review rows E1 to E6),
+  the ECO's make steps, its own sign-off configuration with every removed
+  cell a frozen exception and the ECO's goals, one clean `make signoff`
+  (run r16) with SIGNOFF PASS at all three configurations and every script
+  on both tops, the release runs, `make handoff-eco`, and CI steps for
+  the ECO. Run r14's first sign-off failed and its causes were fixed
+  (undriven loads of the new registers, open supply pins, flat hold at
+  FF); run r15 is the fixed ECO on r13's build, and r16 rebuilt it byte
+  for byte from a clean checkout.
 
 Open:
-- Release 1.1 (capture decimation as an ECO of the released top) is not
-  released: its ECO layout passes sign-off on run r13's build (run r15),
-  and the clean `make signoff` with the ECO is open. Done: the interface specification, the RTL patch and the
-  testbench patch in `eco/` (12 runs pass, 100% lines and branches, mutants
-  29 of 30 and 20 of 20 with the gated-clock bench), the review rows E1 to
-  E6 (`doc/design_review.rst`), the ECO's make steps (`flow/eco.mk`,
-  `flow/eco/`), its sign-off configuration with every removed cell named
-  as a frozen exception (`make eco-except` compares the two), `make
-  signoff` running the ECO, its sign-off and the project's scripts on its
-  netlist, `make handoff-eco`, and CI steps for its function sign-off and
-  the bad cases of its checks.
 - The ECO routes the level whole. Five incremental routes of the changed
   nets on the released database did not give a routed level (run r14's
   record: DRT-1231 at untouched pins, the clock roots judged by their
@@ -148,28 +175,10 @@ Open:
   0 markers, no moved cell. So every net is routed again (sign-off counts
   11,900 nets whose wires differ from the release's in run r15; goal
   `nets_rerouted` at most 18,000), against the issue's incremental route.
-- Run r14's first sign-off of the ECO top failed (structure, equiv, rtl,
-  gate-level simulation, IR, grid, frozen, levels, record): the patch left
-  the 14 new registers' loads undriven and every new and fill cell's
-  supply pins open, and flat timing missed hold by 3.4 ps at FF on two
-  sample inputs into the capture's tap registers. Commits 9cb64e8 and
-  c4bb860 fix the first two; commit 9902458 gives the ECO's repair the
-  mean clock arrival over every register, partitions included, as the
-  reference of the sample and scan inputs' hold, derived on the layout
-  that it repairs (`doc/budgets.rst`). Run r15, the ECO with all three,
-  passes sign-off with `--release` and every project script.
-- Weak on run r15: flat hold at FF is met by 1.6 ps, less than the repair's
+- Weak in release 1.1 (runs r15 and r16, the same ECO layout): flat hold at FF is met by 1.6 ps, less than the repair's
   5 ps margin, because the repair fixes hold before its last whole route
   and does not check it against the flat reference after it; the repair
   uses the FF offset at SS too (flat hold at SS +11.6 ps).
-- `make signoff` now runs the ECO and its checks. A clean `make signoff`
-  of commit cfc9b16 with the ECO (run r16) was started in a clean clone;
-  its partition passed sign-off, and the rest had not ended when these
-  figures were committed. The `--release` runs at `dpam_chain` and
-  `dpam_top-eco` on that build and its `make handoff-eco` are open, as is
-  the README's and `doc/`'s declaration of release 1.1 at that commit.
-  Commit 0da1703 (release 1.0.1) still builds and signs off the released
-  levels alone.
 - Release 1.0 and 1.0.1 write capture entry COUNT when a stop takes effect
   in the cycle in which a pair leaves the capture's delay line (review row
   E6). Release 1.1 fixes it; the interface specification states it.
