@@ -12,8 +12,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAM macros have a typical view only, so their delays get 10% each way
+# and their setup and hold times 10% more. -cell_delay leaves timing checks
+# alone, and a hold check takes the -early factor, so both checks get 1.10.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
 
 # Scan shift is off in functional mode
 set_case_analysis 0 [get_ports scan_en]

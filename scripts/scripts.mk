@@ -101,3 +101,41 @@ reset-x-bad:
 	$(call reset_x_bad,pointer_reset_removed,wrong code)
 
 .PHONY: scan-shift scan-shift-chain scan-shift-top scan-shift-place scan-shift-bad reset-x reset-x-bad
+
+# SRAM setup and hold times at 1.10 times their library values in both modes
+# of each level, on the final databases unless told
+SRAM_DERATE_CHAIN ?= build/dpam_chain/6_final.odb
+SRAM_DERATE_TOP ?= build/dpam_top/6_final.odb
+SRAM_DERATE_VIEWS ?= routed
+
+# $(call sram_derate,DESIGN,MODE,INPUT,LOG)
+define sram_derate
+	@mkdir -p build/sram_derate
+	@DERATE_DESIGN=$(1) DERATE_MODE=$(2) DERATE_INPUT=$(3) DERATE_BLOCK_VIEWS=$(SRAM_DERATE_VIEWS) \
+	  timeout $(UTILITY_TIMEOUT) $(OPENROAD) -threads 2 -no_init -no_splash -exit scripts/sram_derate.tcl > $(4) 2>&1; \
+	  status=$$?; grep -E "SRAMs,|^  |SRAM DERATE" $(4) || tail -n 20 $(4); \
+	  grep -q "^SRAM DERATE PASS" $(4) && [ $$status = 0 ]
+endef
+
+sram-derate:
+	$(call sram_derate,dpam_chain,func,$(SRAM_DERATE_CHAIN),build/sram_derate/dpam_chain_func.log)
+	$(call sram_derate,dpam_chain,shift,$(SRAM_DERATE_CHAIN),build/sram_derate/dpam_chain_shift.log)
+	$(call sram_derate,dpam_top,func,$(SRAM_DERATE_TOP),build/sram_derate/dpam_top_func.log)
+	$(call sram_derate,dpam_top,shift,$(SRAM_DERATE_TOP),build/sram_derate/dpam_top_shift.log)
+
+# Before CI's layout exists: the placed partition and the synthesized top
+sram-derate-early:
+	@$(MAKE) --no-print-directory sram-derate SRAM_DERATE_CHAIN=build/dpam_chain/3_place.odb \
+	  SRAM_DERATE_TOP=build/dpam_top/1_synth.v SRAM_DERATE_VIEWS=abstract
+
+# Must fail: the checks left at their library values, as -cell_delay alone leaves them
+sram-derate-bad:
+	@if $(MAKE) --no-print-directory sram-derate SRAM_DERATE_CHAIN=build/dpam_chain/3_place.odb \
+	    SRAM_DERATE_TOP=build/dpam_top/1_synth.v SRAM_DERATE_VIEWS=abstract \
+	    DERATE_EXTRA=tests/cases/sram_checks_library_values.tcl > build/sram_derate_bad.log 2>&1; then \
+	  cat build/sram_derate_bad.log; echo "sram_derate passed SRAM checks at their library values"; exit 1; \
+	elif grep -q "^SRAM DERATE FAIL: .* not at 1.10 times their library time" build/sram_derate_bad.log; then \
+	  grep "SRAM DERATE FAIL" build/sram_derate_bad.log; echo "sram_derate failed on SRAM checks at their library values, as it must"; \
+	else cat build/sram_derate_bad.log; exit 1; fi
+
+.PHONY: sram-derate sram-derate-early sram-derate-bad
