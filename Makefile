@@ -6,7 +6,6 @@ include scripts/scripts.mk
 include scripts/power.mk
 include scripts/handoff.mk
 include scripts/tables.mk
-include flow/eco.mk
 
 SIGNOFF_CORES := 4
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -64,23 +63,16 @@ check-floorplan-bad: build/dpam_chain/3_place.odb
 # run beside the partition's tree and routing, the partition's sign-off beside
 # the top's tree and routing, and the project's scripts beside the top's
 # sign-off. Each OpenROAD stage keeps its pinned thread count.
-# Release 1.1 adds the ECO of the released top (flow/eco.mk): its steps start
-# once the top's final stage has run, beside the top's sign-off, and the ECO
-# top then gets its own sign-off and the project's scripts on its netlist.
-SIGNOFF_PARTS := dpam_chain dpam_top scan-shift reset-x power-checks ir-total \
-  dpam_top-eco scan-shift-eco reset-x-eco power-checks-eco ir-total-eco
+SIGNOFF_PARTS := dpam_chain dpam_top scan-shift reset-x sram-derate power-checks ir-total
 
 signoff:
 	@rm -f build/signoff/summary.txt
 	@mkdir -p build/signoff
-	-$(MAKE) -k -j4 signoff-run-chain signoff-run-top signoff-run-scripts signoff-run-eco
+	-$(MAKE) -k -j3 signoff-run-chain signoff-run-top signoff-run-scripts
 	@touch build/signoff/summary.txt
 	-@if grep -q "^dpam_chain exit" build/signoff/summary.txt && grep -q "^dpam_top exit" build/signoff/summary.txt; then \
 	  $(MAKE) --no-print-directory ir-total; echo "ir-total exit $$?" >> build/signoff/summary.txt; fi
-	-@if grep -q "^dpam_chain exit" build/signoff/summary.txt && grep -q "^dpam_top-eco exit" build/signoff/summary.txt; then \
-	  $(MAKE) --no-print-directory ir-total IR_TOTAL_TOP=build/signoff/dpam_top-eco/report.json; \
-	  echo "ir-total-eco exit $$?" >> build/signoff/summary.txt; fi
-	-@python3 scripts/stage_times.py build/dpam_chain/logs build/dpam_top/logs build/eco/dpam_top/logs > build/signoff/stage_times.txt; \
+	-@python3 scripts/stage_times.py build/dpam_chain/logs build/dpam_top/logs > build/signoff/stage_times.txt; \
 	  cat build/signoff/stage_times.txt
 	@cat build/signoff/summary.txt
 	@status=0; for part in $(SIGNOFF_PARTS); do \
@@ -100,19 +92,10 @@ signoff-run-top: top-final top-views
 signoff-run-scripts: top-final top-views
 	-$(MAKE) -j1 scan-shift; echo "scan-shift exit $$?" >> build/signoff/summary.txt
 	-$(MAKE) -j1 reset-x; echo "reset-x exit $$?" >> build/signoff/summary.txt
+	-$(MAKE) -j1 -k sram-derate; echo "sram-derate exit $$?" >> build/signoff/summary.txt
 	-$(MAKE) -j1 -k power-checks; echo "power-checks exit $$?" >> build/signoff/summary.txt
 
-# The ECO top: its steps, its sign-off, then the scripts on its netlist.
-# Its sign-off's levels check reads the partition's sign-off run, so that
-# run ends first (it ends during the top's routing in any case).
-signoff-run-eco: top-final signoff-run-chain
-	-$(MAKE) --no-print-directory eco && signoff run signoff/dpam_top_eco.toml -j $(SIGNOFF_CORES) --out build/signoff/dpam_top-eco; \
-	  echo "dpam_top-eco exit $$?" >> build/signoff/summary.txt
-	-$(MAKE) -j1 scan-shift-eco; echo "scan-shift-eco exit $$?" >> build/signoff/summary.txt
-	-$(MAKE) -j1 reset-x-eco; echo "reset-x-eco exit $$?" >> build/signoff/summary.txt
-	-$(MAKE) -j1 power-checks-eco; echo "power-checks-eco exit $$?" >> build/signoff/summary.txt
-
-.PHONY: signoff-run-chain signoff-run-top signoff-run-scripts signoff-run-eco
+.PHONY: signoff-run-chain signoff-run-top signoff-run-scripts
 
 # Whole-path static IR at 1.25 times peak from sign-off's worst drop at
 # each level; the bad case (a top over its own share) must fail
@@ -135,7 +118,7 @@ ir-total-bad:
 # Each stage's wall time against its time-out (flow/timeouts.mk); fails
 # where the headroom is below 2.5. The bad case must fail.
 stage-times:
-	python3 scripts/stage_times.py build/dpam_chain/logs build/dpam_top/logs build/eco/dpam_top/logs
+	python3 scripts/stage_times.py build/dpam_chain/logs build/dpam_top/logs
 
 stage-times-bad:
 	@if python3 scripts/stage_times.py tests/cases/stage_times_low/dpam_chain/logs; then \

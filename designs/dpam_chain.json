@@ -15,7 +15,8 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_chain0",
     "plusargs": ["+test=workload", "+test=vectors", "+test=edges", "+test=copy", "+test=stop", "+test=capture",
-                 "+test=clk_reset", "+test=axi_reset", "+test=registers", "+test=random +seed=1"]
+                 "+test=clk_reset", "+test=axi_reset", "+test=registers", "+test=random +seed=1",
+                 "+test=decimate", "+test=decimate_stop"]
   },
   "spec": "doc/plan.rst",
   "model": "model/dpam_model.py",

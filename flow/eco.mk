@@ -1,6 +1,6 @@
-# Release 1.1: capture decimation as a functional ECO of the released top.
-# rtl/ and tb/ stay as released; the change is a set of patches in eco/
-# that make applies to a copy under build/eco/src.
+# Release 1.1: capture decimation as a functional ECO of the release 1.0 top.
+# Not included by the Makefile since the top is laid out from rtl/, which now
+# holds the change. It runs at the commit that the README names.
 
 eco_patches := eco/rtl.patch eco/tb.patch
 eco_src := build/eco/src

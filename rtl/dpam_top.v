@@ -103,6 +103,7 @@ module dpam_top (
   wire        copy_busy;
   wire [3:0]  copy_targets;
   wire [1:0]  capture_select;
+  wire [2:0]  capture_decimate;
   wire        capture_arm;
   wire        capture_stop;
   wire        command_pending;
@@ -143,6 +144,7 @@ module dpam_top (
     .copy_busy(copy_busy),
     .copy_targets(copy_targets),
     .capture_select(capture_select),
+    .capture_decimate(capture_decimate),
     .capture_arm(capture_arm),
     .capture_stop(capture_stop),
     .command_pending(command_pending),
@@ -231,6 +233,7 @@ module dpam_top (
     .arm(capture_arm),
     .stop(capture_stop),
     .select(capture_select),
+    .decimate(capture_decimate),
     .command_pending(capture_pending),
     .capture_active(capture_active),
     .capture_done(capture_done),

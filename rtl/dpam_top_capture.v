@@ -1,10 +1,11 @@
 // Capture buffer
 //
 // The port samples of every chain, qualified by its run pin, are tapped into
-// a delay line that meets the selected chain's cap_data, so each accepted
-// pair of an armed capture becomes one entry of four 256x128 SRAMs. All of
-// it sits behind the capture gate, which stays open for the whole capture,
-// so the stamp is a free-running count offset by the delay of the line.
+// a delay line that meets the selected chain's cap_data. An armed capture
+// numbers the accepted pairs that leave the line and writes every 2^DECIMATE-th
+// one, from pair 0, as one entry of four 256x128 SRAMs. All of it sits behind
+// the capture gate, which stays open for the whole capture, so the stamp is a
+// free-running count offset by the delay of the line.
 module dpam_top_capture (
   input  wire         clk,
   input  wire         reset_n,
@@ -15,6 +16,7 @@ module dpam_top_capture (
   input  wire         arm,
   input  wire         stop,
   input  wire [1:0]   select,
+  input  wire [2:0]   decimate,
   output wire         command_pending,
   output wire         capture_active,
   output reg          capture_done,
@@ -132,6 +134,39 @@ module dpam_top_capture (
   assign entry_valid = line_valid[LINE-1] & line_flag[LINE-1];
   assign entry_sample = line_sample[48*LINE-1 -: 48];
 
+  // Decimation
+  // The register file's DECIMATE changes on a stopping write while the
+  // capture can still record for a cycle, so we keep our own copy from the
+  // arm. pair_taken tells whether pair pair_count, the next to leave the
+  // line, is recorded, and is set a pair ahead to keep the record path short.
+  // The following pair is taken when the low DECIMATE bits of this one are
+  // all ones. A stop clears pair_taken, because a pair that leaves the line
+  // while the stop takes effect is not counted and would land on entry COUNT.
+  reg  [2:0] armed_decimate;
+  reg  [6:0] pair_count;
+  reg        pair_taken;
+  wire [6:0] pair_high_bits;
+
+  assign pair_high_bits = 7'h7F << armed_decimate;
+
+  always @(posedge capture_clk) begin
+    if (arm_pending) begin
+      armed_decimate <= decimate;
+    end
+  end
+
+  always @(posedge capture_clk) begin
+    if (arm_pending) begin
+      pair_count <= 7'd0;
+      pair_taken <= 1'b1;
+    end else if (stop) begin
+      pair_taken <= 1'b0;
+    end else if (entry_valid) begin
+      pair_count <= pair_count + 7'd1;
+      pair_taken <= &(pair_count | pair_high_bits);
+    end
+  end
+
   // Corrected samples of the selected chain
   reg [63:0] corrected;
 
@@ -145,7 +180,7 @@ module dpam_top_capture (
   reg  [15:0] stamp;
   wire        record;
 
-  assign record = active & entry_valid;
+  assign record = active & entry_valid & pair_taken;
 
   always @(posedge capture_clk) begin
     if (!reset_n) begin

@@ -30,6 +30,7 @@ module dpam_top_regs (
   input  wire [3:0]  copy_targets,
 
   output reg  [1:0]  capture_select,
+  output reg  [2:0]  capture_decimate,
   output reg         capture_arm,
   output reg         capture_stop,
   input  wire        command_pending,
@@ -106,7 +107,7 @@ module dpam_top_regs (
 
   assign copy_targets_visible = copy_busy ? copy_targets : 4'd0;
   assign status_value = {14'd0, capture_done, capture_active, 4'd0, copy_targets_visible, 3'd0, copy_busy, active};
-  assign cap_ctrl_value = {23'd0, capture_active, 6'd0, capture_select};
+  assign cap_ctrl_value = {23'd0, capture_active, 1'd0, capture_decimate, 2'd0, capture_select};
   assign cap_status_value = {14'd0, capture_done, capture_active, 5'd0, capture_count};
 
   reg [31:0] register_value;
@@ -137,11 +138,13 @@ module dpam_top_regs (
   wire [3:0] write_run;
   wire [3:0] write_targets;
   wire       write_arm;
+  wire [2:0] write_decimate;
   reg        register_write_refused;
 
   assign write_run = command_data[3:0];
   assign write_targets = command_data[3:0];
   assign write_arm = command_data[8];
+  assign write_decimate = command_data[6:4];
 
   always @* begin
     case (command_address[2:0])
@@ -312,10 +315,12 @@ module dpam_top_regs (
   always @(posedge clk) begin
     if (!reset_n) begin
       capture_select <= 2'd0;
+      capture_decimate <= 3'd0;
       capture_arm <= 1'b0;
       capture_stop <= 1'b0;
     end else if (execute_write && command_address[2:0] == CAP_CTRL) begin
       capture_select <= command_data[1:0];
+      capture_decimate <= write_decimate;
       capture_arm <= write_arm;
       capture_stop <= ~write_arm;
     end else begin

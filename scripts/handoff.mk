@@ -28,16 +28,6 @@ handoff:
 	@rm -rf build/handoff
 	@$(call handoff_build,build/handoff,$(handoff_layout),$(handoff_files))
 
-# Release 1.1: the same set with the ECO top (flow/eco.mk) and the 1.0 partition
-eco_top_paths = $(subst build/dpam_top/,build/eco/dpam_top/,$(subst build/views/dpam_top/,build/eco/views/dpam_top/,\
-  $(subst build/dpam_top/stamps/,build/eco/stamps/,$(1))))
-
-handoff-eco:
-	@rm -rf build/handoff-eco
-	@$(call handoff_build,build/handoff-eco,$(call eco_top_paths,$(handoff_layout)),$(call eco_top_paths,$(handoff_files)))
-
-.PHONY: handoff-eco
-
 # $(call handoff_bad,CASE,LAYOUT,FILES,MESSAGE): must fail with MESSAGE
 define handoff_bad
 	@rm -rf build/h2/$(1)

@@ -21,14 +21,6 @@ figures:
 	@if [ -z "$(RUN)" ]; then echo "figures: name the run, for example make figures RUN=r08"; exit 1; fi
 	@$(call figures_run,$(RUN),$(FIGURES_CHAIN),$(FIGURES_POWER),$(FIGURES_RESULTS),$(FIGURES_IMAGES))
 
-# Release 1.1: the same page for the ECO top, beside release 1.0's
-figures-eco:
-	@$(MAKE) --no-print-directory figures FIGURES_TOP=build/signoff/dpam_top-eco FIGURES_TOP_NAME=dpam_top-eco \
-	  FIGURES_POWER=build/power/eco FIGURES_FLAT=build/flat/eco FIGURES_RESULTS=doc/results-eco.rst \
-	  FIGURES_IMAGES=doc/images/eco
-
-.PHONY: figures-eco
-
 # $(call figures_copy,FOLDER,COPY,BROKEN,CASE): COPY links every entry of
 # FOLDER but BROKEN, which is the file CASE from tests/cases
 define figures_copy
