@@ -1,10 +1,10 @@
 name,figure,value
 dpam_chain,bench_chain_gsps,2.2502
-dpam_chain,bench_cycles,19908
-dpam_chain,bench_full_end_ns,16277.9
-dpam_chain,bench_full_start_ns,14944.7
-dpam_chain,bench_idle_end_ns,17671.6
-dpam_chain,bench_idle_start_ns,16306.4
+dpam_chain,bench_cycles,19464
+dpam_chain,bench_full_end_ns,15822.9
+dpam_chain,bench_full_start_ns,14955.4
+dpam_chain,bench_idle_end_ns,17276.9
+dpam_chain,bench_idle_start_ns,15911.7
 dpam_chain,bench_latency_cycles,17
 dpam_chain,cell_area_um2,3232.23
 dpam_chain,core_area_um2,11757.3
@@ -19,11 +19,11 @@ dpam_chain,synth_cells,18100
 dpam_chain,timed_endpoints,14954
 dpam_chain,wire_length_um,126293
 dpam_top,bench_chain_gsps,2.2502
-dpam_top,bench_cycles,19908
-dpam_top,bench_full_end_ns,16277.9
-dpam_top,bench_full_start_ns,14944.7
-dpam_top,bench_idle_end_ns,17671.6
-dpam_top,bench_idle_start_ns,16306.4
+dpam_top,bench_cycles,19464
+dpam_top,bench_full_end_ns,15822.9
+dpam_top,bench_full_start_ns,14955.4
+dpam_top,bench_idle_end_ns,17276.9
+dpam_top,bench_idle_start_ns,15911.7
 dpam_top,bench_latency_cycles,17
 dpam_top,cell_area_um2,1765.64
 dpam_top,core_area_um2,96930.8
