@@ -230,7 +230,8 @@ interface specification, and is a defect of release 1.0 as well.
        stamp wraps and two entries can carry the same stamp.
      - low
      - The interface specification gives stamp differences modulo 65,536 and
-       unwraps them only between consecutive entries.
+       unwraps them only between entries whose samples are less than 65,536
+       cycles apart.
      - ``+test=decimate``: entries at d = 3 to 7, stamps checked between
        neighbours; ``+test=decimate_stop`` checks a wrap across a stopped
        chain

@@ -252,7 +252,7 @@ Capturing
 1. Write CAP_CTRL (0x0010) with SELECT = n and ARM = 1, that is 0x100 + n. The
    write is refused while a capture is active.
 2. The capture records the first 1,024 pairs that chain n accepts after the
-   write. It waits while the chain is stopped.
+   write takes effect. It waits while the chain is stopped.
 3. Wait for IRQ_STATUS.CAP_DONE (bit 1) or poll CAP_STATUS (0x0014). A write
    of CAP_CTRL with ARM = 0 ends the capture early, and CAP_STATUS.COUNT
    gives the entries written.
@@ -260,7 +260,9 @@ Capturing
    the capture is active.
 
 Each entry holds the chain's input samples, its corrected samples and a
-stamp. Stamps differ by the cycles between samples, and the code of every
+stamp. Stamps differ by the cycles between samples, modulo 65,536, and
+unwrap only between entries whose samples are less than 65,536 cycles apart,
+since a longer gap is not marked in the entries. The code of every
 sample leaves exactly 17 cycles after the sample, which lets the firmware
 align a capture with its feedback receiver.
 
@@ -338,7 +340,7 @@ These figures rest on the SRAMs' stand-in models and are estimates:
 
 - Timing of every path through an SRAM. The SRAMs have typical views only,
   which are derated by 10% at every corner (a 218 ps read access is timed
-  as 240 ps).
+  as 240 ps, and the 50 ps input setup and hold times as 55 ps).
 - Power at peak and the supply current. Sign-off counts each SRAM at its
   Liberty power plus a fixed 3 mW (256x32) or 6 mW (256x128) from its
   configuration, and each partition at the 71.8 mW of the partition's own

@@ -142,7 +142,10 @@ Registers
 The register port is AXI4-Lite with a 16-bit byte address and 32-bit data.
 Addresses are word addresses; ``awaddr[1:0]`` and ``araddr[1:0]`` are
 ignored. Only full-word writes are taken: a write with ``wstrb`` other than
-``4'b1111`` gets SLVERR and changes nothing.
+``4'b1111`` gets SLVERR and changes nothing. Every register write takes
+effect before the next access is accepted, and a CTRL write takes effect in
+the same cycle on every chain that it changes. Times after a write response
+count from the cycle in which BVALID rises.
 
 =================  ==========  ======  ====================================================
 address            name        access  fields
@@ -201,8 +204,8 @@ COPY
 
 A write with TARGETS not zero starts a copy of the whole staging grid into
 the correction banks of every chain whose TARGETS bit is set. It is refused
-if a copy is in progress or if any target is ACTIVE. A write of 0 is
-always accepted and does nothing. A read returns COPY_TARGETS.
+if a copy is in progress or if any target is ACTIVE. A full-word write of 0
+is always accepted and does nothing. A read returns COPY_TARGETS.
 
 The copy sends the 256 words of each staging bank to the targets at one
 address a cycle, and starts only when every target is out of reset. It takes
@@ -246,7 +249,7 @@ DECIMATE exists from release 1.1. On the release 1.0 top, bits [6:4] of
 CAP_CTRL read 0 and ignore writes, and every capture records every accepted
 pair. The release 1.0 top also writes entry COUNT when a stop takes effect
 in the cycle in which an accepted pair leaves the capture's delay line, so
-after a stop on 1.0 that entry can hold the stopped capture's data.
+after a stop on 1.0 that entry can be overwritten.
 
 IRQ_STATUS and IRQ_ENABLE
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,15 +280,17 @@ bits        content
 [79:64]     lane 0 corrected Q
 [95:80]     lane 1 corrected I
 [111:96]    lane 1 corrected Q
-[127:112]   stamp: cycles from the first cycle of the capture to the sample's
-            cycle on the ports, modulo 65,536
+[127:112]   stamp: cycles from the first cycle in which the capture can record
+            a pair to the sample's cycle on the ports, modulo 65,536
 ==========  =================================================================
 
 The stamps of two entries differ, modulo 65,536, by the number of cycles
-between their samples on the ports. A capture can span more than 65,536
-cycles (130,944 at DECIMATE = 7 and full rate), so stamps can only be
-unwrapped between consecutive entries, where the gap is known to be less
-than 65,536 cycles, and two entries far apart can carry the same stamp.
+between their samples on the ports. Stamps unwrap only between entries whose
+samples are less than 65,536 cycles apart. A longer gap (a stopped chain, a
+pause in ``dfe_valid``, or an arm long before the first pair) is not marked
+in the entries. A capture can span more than 65,536 cycles (130,944 at
+DECIMATE = 7 and full rate), and two entries far apart can carry the same
+stamp.
 Reads of the window are refused while a capture is active. A capture writes
 only entries below COUNT, so entries at and above COUNT hold older data.
 
@@ -294,7 +299,8 @@ AXI4-Lite behaviour
 
 The port serves one transaction at a time. A write needs its address and
 data, which may come in either order or together. When a write and a read
-are both waiting, the write is served first. A new transaction is accepted
+are both waiting, the write is served first, unless ARREADY is already 1 for
+the read. A new transaction is accepted
 only after the response of the last one has been taken. Responses hold
 until the master takes them (BREADY, RREADY). The response latency is not
 fixed, and firmware must wait for each response.
@@ -316,8 +322,9 @@ otherwise.
 The reset is synchronized, so it takes hold at most 10 cycles after
 ``rst_n`` falls. While any part of the ``clk`` domain is in reset, AWREADY,
 WREADY and ARREADY are 0, so no transaction is accepted. A transaction that was accepted before
-the reset was seen gets exactly one response, OKAY or SLVERR, and the port
-is ready again after the reset. A transaction offered in the first cycle
+the reset was seen gets exactly one response, either the one it would get
+without the reset or SLVERR, and a write answered SLVERR may still have taken
+effect. The port is ready again after the reset. A transaction offered in the first cycle
 after ``rst_n`` rises waits until the ``clk`` domain has left reset (at most
 16 cycles), and is then served normally.
 
@@ -325,7 +332,8 @@ after ``rst_n`` rises waits until the ``clk`` domain has left reset (at most
 ~~~~~~~~~~~~~~~~~~~
 
 A reset of the ``axi_clk`` domain returns the AXI port to idle and drops any
-transaction in progress without a response. The reset is synchronized and
+transaction in progress without a response. A write that it drops may or
+may not take effect. The reset is synchronized and
 takes hold at most 3 ``axi_clk`` cycles after ``axi_rst_n`` falls. From then
 until ``axi_rst_n`` rises, AWREADY, WREADY, ARREADY, BVALID, RVALID and
 ``irq`` are 0, and ``irq`` follows IRQ_STATUS and IRQ_ENABLE again within 4
@@ -350,7 +358,8 @@ samples to a stopped chain                      ignored, also during a copy to i
 capture of a stopped chain                      waits, COUNT stays 0
 clearing RUN of the captured chain              capture waits for more samples
 AXI during ``rst_n``                            not accepted until the ``clk`` domain leaves reset
-AXI outstanding at ``rst_n``                    exactly one response, OKAY or SLVERR
+AXI outstanding at ``rst_n``                    one response, as without the reset or SLVERR (a
+                                                write answered SLVERR may have taken effect)
 AXI during ``axi_rst_n``                        not accepted; outstanding ones are dropped
 a write and a read offered together             write first
 ==============================================  ====================================================
