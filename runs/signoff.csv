@@ -25,19 +25,19 @@ dpam_top,bench_full_start_ns,14955.4
 dpam_top,bench_idle_end_ns,17276.9
 dpam_top,bench_idle_start_ns,15911.7
 dpam_top,bench_latency_cycles,17
-dpam_top,cell_area_um2,1765.64
+dpam_top,cell_area_um2,1782.89
 dpam_top,core_area_um2,96930.8
 dpam_top,die_area_um2,100000
 dpam_top,excepted_endpoints,8
 dpam_top,exceptions,8
-dpam_top,hold_slack_ns,0.008944
+dpam_top,hold_slack_ns,0.015907
 dpam_top,max_delays_ns,2.6664
 dpam_top,period_ns,0.8888
-dpam_top,power_mw,341.684
-dpam_top,setup_slack_ns,0.032582
-dpam_top,synth_cells,5254
-dpam_top,timed_endpoints,11172
-dpam_top,wire_length_um,242360
+dpam_top,power_mw,347.373
+dpam_top,setup_slack_ns,0.011564
+dpam_top,synth_cells,5328
+dpam_top,timed_endpoints,11228
+dpam_top,wire_length_um,243303
 dpam_top-eco,bench_chain_gsps,2.2502
 dpam_top-eco,bench_cycles,19908
 dpam_top-eco,bench_full_end_ns,16277.9
