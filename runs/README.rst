@@ -20,6 +20,11 @@ commits 9cb64e8 (patch), c4bb860 and 9902458 (repair), and its release
 sign-off run passed (SIGNOFF PASS ``dpam_top-eco``). r16 is ``make signoff`` of
 commit cfc9b16, fast-forwarded to c9509ad before any part read the changed
 file, from a clean checkout with the ECO, and the release runs.
+r17 is ``make signoff`` of commit ca0757c, fast-forwarded to 7810e74 (bench
+rows of ``runs/signoff.csv``) before any part read it, from a clean
+checkout: the first build with the SRAM checks derated and the top laid out
+from the 1.1 RTL. Its partition failed sign-off's routing check on one net
+(6 router markers, the DRC column).
 
 Release 1.1 is commit c9509ad, from run r16: SIGNOFF PASS at
 ``dpam_chain``, ``dpam_top`` and ``dpam_top-eco`` in ``make signoff``, every
@@ -64,4 +69,6 @@ r13    0da1703   dpam_top    sign-off     0.0       0.0        +8.9       0     
 r14    2458109+  dpam_top    ECO          0.0       0.0        +11.3      0           0      1,786 + 57,874              `r14 <r14-top-eco.rst>`_
 r15    9902458+  dpam_top    ECO          0.0       0.0        +12.9      0           0      1,786 + 57,874              `r15 <r15-top-eco-signoff.rst>`_
 r16    c9509ad   dpam_top    ECO          0.0       0.0        +12.9      0           0      1,786 + 57,874              `r16 <r16-make-signoff-eco.rst>`_
+r17    ca0757c*  dpam_chain  sign-off     0.0       0.0        +5.4       0           6      3,223 + 2,809               `r17 <r17-make-signoff-derate.rst>`_
+r17    ca0757c*  dpam_top    sign-off     0.0       0.0        +15.9      0           0      1,783 + 57,874              `r17 <r17-make-signoff-derate.rst>`_
 =====  ========  ==========  ===========  ========  =========  =========  ==========  =====  ==========================  =====================================
