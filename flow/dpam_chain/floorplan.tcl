@@ -61,6 +61,19 @@ foreach inst [$block getInsts] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
+# No M4-M5 via within 60 nm of a bank's east or west edge. A via there has
+# its M4 end too close to the SRAM's M4 blockage, and in runs r17 and r18 the
+# router kept one on the M5 track beside bank 3 of lane 1 through every
+# reroute, its neighbours' included.
+set v4 [[ord::get_db_tech] findLayer V4]
+set strip [expr {round(0.06 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $v4 [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
+  odb::dbObstruction_create $block $v4 [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
+}
+
 # Rows stop a halo short of every bank, and taps go in every row segment
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master

@@ -66,24 +66,15 @@ foreach report [glob -nocomplain $drc_file-*] {
 }
 
 # Nets left with markers (seen at the banks' M4 pins) are routed again from
-# their guides. A net whose markers come back from its own reroute has its
-# neighbours in the way: in run r17 a via beside a bank's west edge met the
-# SRAM's M4 blockage twice, with the bank's write data wires on every track
-# around it. Later rounds therefore free every wire within 1 um, then 3 um,
-# of a marker as well.
-proc route_markers {drc_file} {
+# their guides, with every other wire in place
+proc route_marker_nets {drc_file} {
   set names {}
-  set boxes {}
   if {[file exists $drc_file]} {
     set report [open $drc_file]
-    set text [read $report]
-    close $report
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
       lappend names $name
     }
-    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-      lappend boxes [list $x0 $y0 $x1 $y1]
-    }
+    close $report
   }
   set nets {}
   foreach name [lsort -unique $names] {
@@ -92,62 +83,13 @@ proc route_markers {drc_file} {
       lappend nets $net
     }
   }
-  return [list $nets $boxes]
-}
-
-# Signal nets with a wire segment inside a marker box grown by margin (um)
-proc route_nets_near {boxes margin} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set windows {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    lappend windows [list [expr {($x0 - $margin) * $dbu}] [expr {($y0 - $margin) * $dbu}] \
-      [expr {($x1 + $margin) * $dbu}] [expr {($y1 + $margin) * $dbu}]]
-  }
-  set nets {}
-  set decoder [odb::dbWireDecoder]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    $decoder begin [$net getWire]
-    set previous {}
-    set near 0
-    while {!$near} {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} break
-      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
-        set previous {}
-        continue
-      }
-      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
-      set point [lrange [$decoder getPoint] 0 1]
-      if {$previous eq {}} {
-        set previous $point
-      }
-      lassign $previous px py
-      lassign $point x y
-      foreach window $windows {
-        lassign $window wx0 wy0 wx1 wy1
-        if {min($px, $x) <= $wx1 && max($px, $x) >= $wx0 && min($py, $y) <= $wy1 && max($py, $y) >= $wy0} {
-          set near 1
-          break
-        }
-      }
-      set previous $point
-    }
-    if {$near} {
-      lappend nets $net
-    }
-  }
   return $nets
 }
 
-foreach round {1 2 3} margin {{} 1 3} {
-  lassign [route_markers $drc_file] nets boxes
+for {set round 1} {$round <= 2} {incr round} {
+  set nets [route_marker_nets $drc_file]
   if {![llength $nets]} break
-  if {$margin ne {}} {
-    set nets [lsort -unique [concat $nets [route_nets_near $boxes $margin]]]
-  }
-  puts "Route: round $round, [llength $nets] nets with markers[expr {$margin eq {} ? {} : " or within $margin um of one"}] routed again"
+  puts "Route: round $round, [llength $nets] nets with markers routed again"
   foreach net $nets {
     odb::dbWire_destroy [$net getWire]
   }
