@@ -25,6 +25,10 @@ rows of ``runs/signoff.csv``) before any part read it, from a clean
 checkout: the first build with the SRAM checks derated and the top laid out
 from the 1.1 RTL. Its partition failed sign-off's routing check on one net
 (6 router markers, the DRC column).
+r18 is ``make signoff`` of commit 9d5f20c, fast-forwarded to 0b5615f
+(``dpam_top`` rows of ``runs/signoff.csv``) during the partition's route:
+wider reroutes of the route markers, which left 5; stopped after the
+partition's route.
 
 Release 1.1 is commit c9509ad, from run r16: SIGNOFF PASS at
 ``dpam_chain``, ``dpam_top`` and ``dpam_top-eco`` in ``make signoff``, every
@@ -41,9 +45,10 @@ and script are set from recorded run times with a factor of at least 3, and
 ``make signoff`` from a clean checkout gives SIGNOFF PASS at both levels
 with release 1.0's databases (see its record).
 
-RTL freeze: the RTL of both levels is frozen at commit 002dca5, the RTL of
-run r08. Later RTL changes need a reason from a report, a review or a
-failing test.
+RTL freeze: the RTL of both levels was frozen at commit 002dca5, the RTL of
+run r08. Since then the top's RTL changed once, at commit ca0757c, which
+takes in capture decimation and the stopping-write fix of release 1.1's
+ECO (review rows E1 and E6).
 
 =====  ========  ==========  ===========  ========  =========  =========  ==========  =====  ==========================  =====================================
 run    commit    level       stage        WNS (ps)  TNS (ps)   hold (ps)  overflow    DRC    area (um2)                  record
@@ -71,4 +76,5 @@ r15    9902458+  dpam_top    ECO          0.0       0.0        +12.9      0     
 r16    c9509ad   dpam_top    ECO          0.0       0.0        +12.9      0           0      1,786 + 57,874              `r16 <r16-make-signoff-eco.rst>`_
 r17    ca0757c*  dpam_chain  sign-off     0.0       0.0        +5.4       0           6      3,223 + 2,809               `r17 <r17-make-signoff-derate.rst>`_
 r17    ca0757c*  dpam_top    sign-off     0.0       0.0        +15.9      0           0      1,783 + 57,874              `r17 <r17-make-signoff-derate.rst>`_
+r18    9d5f20c*  dpam_chain  route        -1.1       -1.1       n/a        0           5      3,223 + 2,809               `r18 <r18-make-signoff-reroute.rst>`_
 =====  ========  ==========  ===========  ========  =========  =========  ==========  =====  ==========================  =====================================
