@@ -18,7 +18,7 @@ the wider rounds did not clear the marker::
     DRC markers    5
 
 Four markers are ``net2037`` at (65.555, 31.200) on M4 again, and one is
-``_01215_`` on M2 beside the same SRAM edge. The stage took 78.9 minutes.
+``_01215_`` on M2 beside the same SRAM edge. The stage took 78.8 minutes.
 The run was stopped at 19:51, during the partition's views, since its
 partition would fail sign-off's routing check as in run r17.
 
