@@ -6,8 +6,8 @@ it and who worked concrete cases through it. Rows R1 to R11 are the findings
 of that review, and rows C1 to C5 those of a second review of the stop, copy,
 reset and clocking rules. Each fix is in the plan,
 and C1 to C5 are settled there as part of the specification. Rows E1 to E6
-cover capture decimation, the release 1.1 change made as an ECO of the
-released top (see "Capture decimation" below).
+cover capture decimation, first made as an ECO of the release 1.0 top
+(release 1.1) and now part of the RTL (see "Capture decimation" below).
 
 .. list-table::
    :header-rows: 1
@@ -220,11 +220,9 @@ interface specification, and is a defect of release 1.0 as well.
        SRAMs' ``ce_in`` pins are among its 48 changed endpoints.
      - sign-off equiv at ``dpam_top-eco``; ``+test=decimate_stop`` reads
        the entries at and above COUNT after each stop
-     - bench: passes. equiv: passes on run r15's ECO (``signoff run
-       signoff/dpam_top_eco.toml --release``), as do rtl and the gate-level
-       runs. On run r14's first ECO it failed on 30 registers and the four
-       ``ce_in`` pins, because the patch left the new registers' loads
-       undriven (fixed in commit 9cb64e8)
+     - bench: passes. equiv, rtl and the gate-level runs pass on run r15's
+       ECO (release 1.1) and at ``dpam_top`` in run r19, whose top is
+       synthesized from the RTL
    * - E3
      - At d = 7 and full rate a capture spans 130,944 cycles, so the 16-bit
        stamp wraps and two entries can carry the same stamp.
@@ -243,9 +241,10 @@ interface specification, and is a defect of release 1.0 as well.
      - medium
      - The ECO writes its own scan report for its netlist, and make passes
        it to the scan shift script.
-     - ``make scan-shift-eco``
-     - passes on run r14's and run r15's ECO netlists: 18 chains, chain 16
-       with the 14 new registers
+     - ``make scan-shift-eco`` (release 1.1); ``make scan-shift`` on the
+       flow's own scan report since release 1.2
+     - passes on run r15's ECO netlist and on run r19's final netlist: 18
+       chains, chain 16 with the 14 registers
    * - E5
      - New flops on the capture clock placed away from the existing leaves
        repeat the clock-pin slew miss of run r09. Resizing for slew can move
@@ -256,9 +255,9 @@ interface specification, and is a defect of release 1.0 as well.
        while the new cells are legalized, and slew is repaired by buffering.
      - sign-off clocks and frozen at ``dpam_top-eco``
      - run r15: the 11 capture flops 26.2 to 29.4 um from their leaf's
-       buffer, the 3 register-file flops 5.2 to 5.3 um, none moved;
-       sign-off's clocks and frozen passed, with no start cell moved, in
-       the release run of run r15 (run r14's first sign-off found the same)
+       buffer, none moved, and sign-off's clocks and frozen passed. Since
+       release 1.2 the flow's own tree clocks them: clocks passes at
+       ``dpam_top`` in run r19 (clock-pin slew 29.7 ps at TT)
    * - E6
      - A pair that leaves the capture's delay line in the cycle in which a
        stop takes effect is written to entry COUNT, which COUNT does not
@@ -266,8 +265,10 @@ interface specification, and is a defect of release 1.0 as well.
        at every DECIMATE, and in release 1.0.
      - medium
      - The stop clears the capture's take flag, so no SRAM write happens in
-       the stop cycle. Release 1.1 therefore differs from 1.0 at DECIMATE = 0
-       in that one write. Release 1.0 keeps the defect (see the interface
-       specification).
-     - ``+test=decimate_stop``, at d = 0 and d = 1
-     - covered: passes on the patched RTL, fails on the 1.0 RTL
+       the stop cycle. Releases 1.0 and 1.0.1 keep the defect (see the
+       interface specification); release 1.1 fixes it by ECO and release 1.2
+       is laid out from the fixed RTL.
+     - ``+test=decimate_stop``, at d = 0 and d = 1, in the function
+       sign-off of both levels
+     - covered: passes on the RTL (run r19's function sign-off), fails on
+       the 1.0 RTL

@@ -10,10 +10,10 @@ on the east edge, each chain in its own row with chain 0 to the north. The
 AXI, clock, reset and top scan pins sit on the west edge at mid height.
 Positions below count from the south-west corner.
 
-Release 1.0 is commit 8102dee. Run r12, one ``make signoff`` of that commit
-from a clean checkout, gives SIGNOFF PASS at both levels, and the release
-bars pass on the same build. The figures below come from run r12, and the
-hand-off views are those of run r12.
+The views handed off are those of release 1.2, commit 4ff6224. Run r19,
+one ``make signoff`` of that commit from a clean checkout, gives SIGNOFF
+PASS at both levels, and the release bars pass on the same build. The
+figures below come from run r19.
 
 Ports
 -----
@@ -53,14 +53,14 @@ one transaction at a time and ignores ``s_axi_awaddr[1:0]`` and
 ``s_axi_araddr[1:0]``, since every access is a word access.
 
 A budget counts from the mean clock arrival at the block's registers on port
-paths, not from the clock port. In run r08 that arrival was 432 ps after the
-``clk`` port at SS, 325 ps at TT and 266 ps at FF, and 474, 350 and 276 ps
-after the ``axi_clk`` port. The SoC should therefore balance the flops that
-talk to the block against those arrivals. For example, at SS a sample
-launched by a SoC flop that is clocked with the block's registers must reach
-the ``dfe_`` pins within 360 ps of that clock edge.
+paths, not from the clock port. In run r19 the mean over the top's ``clk``
+registers was 435.8 ps after the ``clk`` port at SS and 269.5 ps at FF.
+The SoC should therefore balance the flops that talk to the block against
+those arrivals. For example, at SS a sample launched by a SoC flop that is
+clocked with the block's registers must reach the ``dfe_`` pins within
+360 ps of that clock edge.
 
-Flat timing of run r12, which times the top with the partitions' own
+Flat timing of run r19, which times the top with the partitions' own
 netlists and parasitics, meets setup and hold in both modes at SS and FF,
 so hold at the ``dfe_`` pins is covered with the partitions' registers in
 view.
@@ -68,17 +68,10 @@ view.
 The SoC's own constraints should give the block's inputs a minimum delay of
 0 ps against the mean clock arrival over every register of the hierarchy,
 the partitions' included, which is the reference that flat timing uses. On
-the release 1.0 layout that mean is 406.1 ps after the ``clk`` port at SS
-and 256.0 ps at FF (run r13). The 5 and 20 ps offsets in the block's own SDC
+the release layout that mean is 398.0 ps after the ``clk`` port at SS and
+247.6 ps at FF (run r19). The 5 and 20 ps offsets in the block's own SDC
 stand in for the partitions' registers where they are blocks, and do not
-belong in the SoC's constraints. On the release layout the difference they
-stand for is 15.2 ps at FF and 34.0 ps at SS (*Partition timing budgets*),
-which flat timing covers. The release 1.1 ECO routes the top again and
-moves that reference to 400.1 ps at SS and 250.0 ps at FF (run r15), and
-its repair step derives the offset from the layout that it repairs
-(*Partition timing budgets*). For release 1.1 the SoC's constraints should
-use those two figures with a minimum input delay of 0 ps on ``dfe_*`` and
-``scan_in*``; flat timing of that layout meets hold with +1.6 ps at FF.
+belong in the SoC's constraints (*Partition timing budgets*).
 
 The pins lie in these bands (run r08's abstract, y from the south edge):
 
@@ -193,16 +186,15 @@ each bump at nine points, on those three straps at the bump centre and 7 um
 above and below it. The IR figures assume all 40 bumps connected.
 
 At peak load (all four chains at full rate with capture running), sign-off's
-power check of run r12 gives 341.7 mW, so the block draws about 488 mA at
-0.7 V, or 24 mA per VDD bump on average. This is an estimate (see below).
+power check of run r19 gives 347.4 mW, so the block draws about 496 mA at
+0.7 V, or 25 mA per VDD bump on average. This is an estimate (see below).
 
 The static drop limit is 3% of the supply on VDD and on VSS each, at 1.25
 times peak power, counted from the bumps inward. Drop in the package and in
-the SoC's bump supply is outside it. In run r12 the top dropped 1.51%
+the SoC's bump supply is outside it. In run r19 the top dropped 1.51%
 (VDD) and 1.77% (VSS) at peak to the worst partition against its share of
 2.0%. With the partition's own drop, the worst path from a bump to a cell
-reaches 2.19% and 2.52% at 1.25 times peak, against 3%. Our own IR script,
-a second model, reads 1.27% and 1.28% for the same path. Both are
+reaches 2.17% and 2.51% at 1.25 times peak, against 3%. Both figures are
 estimates.
 
 Firmware sequences
@@ -275,12 +267,12 @@ shift. The SRAMs are not scanned. No chain mixes clock domains, so no chain
 has a lockup latch.
 
 =================================  ========================  ===========  ============  ===========
-chain                              ports                     domain       flops (r08)   at scan_out
+chain                              ports                     domain       flops (r19)   at scan_out
 =================================  ========================  ===========  ============  ===========
 4n and 4n + 2 (partition n)        ``scan_in``/``scan_out``  ``clk``      842           as shifted in
                                    bits 4n and 4n + 2
 4n + 1 and 4n + 3 (partition n)    bits 4n + 1 and 4n + 3    ``clk``      843           inverted
-16, the top's ``clk`` flops        bit 16                    ``clk``      1328          as shifted in
+16, the top's ``clk`` flops        bit 16                    ``clk``      1342          as shifted in
 17, the top's ``axi_clk`` flops    bit 17                    ``axi_clk``  102           as shifted in
 =================================  ========================  ===========  ============  ===========
 
@@ -292,9 +284,9 @@ even chain and inverted on an odd one.
 To shift, the tester sets ``scan_en`` to 1, holds ``rst_n`` and ``axi_rst_n``
 high and drives ``clk`` and ``axi_clk`` from one 10 ns clock. It changes
 ``scan_in`` after the falling edge and strobes ``scan_out`` before the rising
-edge, within the 4000 ps budgets above. Loading the longest chain takes 1328
-cycles. Our scan shift simulation of run r08's final netlists did exactly
-this and passed on all 18 chains (2,688 cycles, 33,474 bits compared). The
+edge, within the 4000 ps budgets above. Loading the longest chain takes 1342
+cycles. Our scan shift simulation of run r19's final netlists did exactly
+this and passed on all 18 chains (2,716 cycles, 33,964 bits compared). The
 order of the flops in each chain is written by the flow to
 ``build/dpam_top/reports/scan_chains.txt`` and, for the partition,
 ``build/dpam_chain/reports/scan_chains.txt``.
@@ -306,7 +298,7 @@ Hand-off files
 ``build/handoff``, and never rebuilds anything. It checks that the views were
 written from the same final layouts, and writes ``MANIFEST.txt``, which names
 every file with its sha256, its size, the run and the commit. The run is
-named on the command line (``make handoff HANDOFF_RUN=r08``).
+named on the command line (``make handoff HANDOFF_RUN=r19``).
 
 ========================================  ==================================================
 file                                      contents
@@ -327,8 +319,8 @@ file                                      contents
                                           partitions and SRAMs counted in the GDS
 ========================================  ==================================================
 
-The views of record are those of run r12, both levels built by one
-``make signoff`` of commit 8102dee from a clean checkout; its
+The views of record are those of run r19, both levels built by one
+``make signoff`` of commit 4ff6224 from a clean checkout; its
 ``MANIFEST.txt`` names the run and the commit.
 The 40 SRAMs are the kit's ``fakeram7_256x32`` and ``fakeram_256x128``
 abstracts, which have no layout, so their cells are empty in the GDS.
@@ -343,8 +335,7 @@ These figures rest on the SRAMs' stand-in models and are estimates:
   as 240 ps, and the 50 ps input setup and hold times as 55 ps).
 - Power at peak and the supply current. Sign-off counts each SRAM at its
   Liberty power plus a fixed 3 mW (256x32) or 6 mW (256x128) from its
-  configuration, and each partition at the 71.8 mW of the partition's own
-  run. Our own IR script counts an SRAM at the fixed figure alone, which puts
-  a partition at 46.3 mW. *Bangassou-DPAM design plan* first estimated 200 to
+  configuration, and each partition at the 71.7 mW of the partition's own
+  run. *Bangassou-DPAM design plan* first estimated 200 to
   270 mW for the whole block.
 - Static IR drop, which rests on that power.

@@ -29,6 +29,13 @@ r18 is ``make signoff`` of commit 9d5f20c, fast-forwarded to 0b5615f
 (``dpam_top`` rows of ``runs/signoff.csv``) during the partition's route:
 wider reroutes of the route markers, which left 5; stopped after the
 partition's route.
+r19 is ``make signoff`` of commit 4ff6224 from a clean checkout, start to
+end, and the release runs.
+
+Release 1.2 is commit 4ff6224, from run r19: SIGNOFF PASS at both levels
+in ``make signoff`` with the SRAM checks derated and the capture running
+through the full-load window, every project script, then ``signoff run
+--release`` passing at both levels and ``make handoff`` on the same build.
 
 Release 1.1 is commit c9509ad, from run r16: SIGNOFF PASS at
 ``dpam_chain``, ``dpam_top`` and ``dpam_top-eco`` in ``make signoff``, every
@@ -77,4 +84,6 @@ r16    c9509ad   dpam_top    ECO          0.0       0.0        +12.9      0     
 r17    ca0757c*  dpam_chain  sign-off     0.0       0.0        +5.4       0           6      3,223 + 2,809               `r17 <r17-make-signoff-derate.rst>`_
 r17    ca0757c*  dpam_top    sign-off     0.0       0.0        +15.9      0           0      1,783 + 57,874              `r17 <r17-make-signoff-derate.rst>`_
 r18    9d5f20c*  dpam_chain  route        -1.1       -1.1       n/a        0           5      3,223 + 2,809               `r18 <r18-make-signoff-reroute.rst>`_
+r19    4ff6224   dpam_chain  sign-off     0.0       0.0        +5.4       0           0      3,223 + 2,809               `r19 <r19-make-signoff.rst>`_
+r19    4ff6224   dpam_top    sign-off     0.0       0.0        +15.9      0           0      1,783 + 57,874              `r19 <r19-make-signoff.rst>`_
 =====  ========  ==========  ===========  ========  =========  =========  ==========  =====  ==========================  =====================================
